@@ -1,0 +1,512 @@
+Fieldfare specification
+=======================
+
+Fieldfare finds a component in a camera image and returns its position and
+angle. The camera writes a 64 x 64 region of interest (ROI) into one of two
+SRAM buffers while the engine searches the other. The engine matches 32
+templates of 32 x 32 pixels (16 angles at 2 scales) against every position
+of the ROI by normalized cross-correlation, refines the best match to a
+fraction of a pixel and of an angle step, and leaves the result in
+registers that the host reads over SPI. The chip is IHP SG13G2, one flat
+level of about 32,000 instances and ten ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+SRAMs inside a 64-pad ring, with a 120 MHz core clock.
+
+The ports, registers and host-visible rules are in the interface
+description. This document gives the algorithm exactly, as the reference
+model (``model/ncc_model.py``) implements it, and then the units, clocks,
+floorplan and budgets.
+
+Search
+------
+
+Scores
+~~~~~~
+
+Template t has pixels T(i, j) and image pixels are I(x, y), with i, x the
+column and j, y the row. For a candidate at position (x, y) the engine
+forms
+
+* C = sum over i, j of T(i, j) * I(x + i, y + j) (26 bits),
+* ST and ET, the template's pixel sum (18 bits) and sum of squares
+  (26 bits), as the host wrote them,
+* SI and EI, the window's pixel sum (18 bits) and sum of squares
+  (26 bits),
+* num = 1024 * C - ST * SI (37 bits, signed),
+* vT = 1024 * ET - ST * ST and vI = 1024 * EI - SI * SI (36 bits each).
+
+The score is q = 0 when num <= 0, vT = 0 or vI = 0. Otherwise it is
+
+  q = min(65535, floor(65536 * num * num / (vT * vI)))
+
+which is the squared correlation coefficient in 16 bits. The hardware
+saturates when num * num >= vT * vI, and otherwise divides. With correct
+statistics num * num never exceeds vT * vI, so q = 65535 only for an exact
+match.
+
+Order and best
+~~~~~~~~~~~~~~
+
+The working range is x_first to x_last, y_first to y_last and t_first to
+t_last, all from 0 to 31. A lane group is LANES adjacent columns at one
+row, and a pass matches one template against one group in 1,024 cycles.
+The coarse search runs
+
+.. code-block:: text
+
+   for y in y_first .. y_last
+     for gx in x_first, x_first + LANES, ... while gx <= x_last
+       for t in t_first .. t_last
+         pass (t, gx, y): lane k scores position (gx + k, y) if gx + k <= x_last
+
+Passes are numbered from 0 in this order, across groups. Within a pass the
+candidates are taken in lane order. The best starts at q = 0, position
+(x_first, y_first) and template t_first. A candidate replaces it only when
+its q is strictly greater, so the first maximum in search order wins. With
+LANES = 16 a full row takes two groups, and a full search 2,048 passes.
+
+Pruning
+~~~~~~~
+
+With ``PRUNE_EN`` set, the coarse search drops candidates that can no longer
+beat the best. Passes 0 and 1 of each group (the first two templates) are
+never pruned, because the window statistics are known only at the end of
+the group's first pass.
+
+For pass P (the third or later of its group), B is the best q after all
+candidates of passes 0 to P - 3 have been scored. For each lane the
+threshold is
+
+  thr = the smallest C from 0 to 2^26 - 1 whose score q(C) is greater than B,
+  or 2^26 when there is none (always so when B = 65535, vT = 0 or vI = 0).
+
+Because q grows with C, every candidate whose final C is below thr scores
+at most B. After template row r (r = 0 to 30) the remaining template sum is
+R(r) = ST - (sum of T(i, j) for j <= r), and lane k is pruned when
+
+  C_k(r) + 255 * R(r) < thr_k
+
+where C_k(r) is its sum over rows 0 to r. A pruned lane stays pruned to the
+end of the pass, is not scored, and its clock is gated. A pass ends after
+the row in which its last live lane is pruned. A lane whose threshold was
+not ready at the start of its pass is not pruned in that pass.
+
+Each pruned candidate would have scored at most B, which is never more
+than the best at the time it is compared, so a search with pruning returns
+exactly the result of the same search without it. The model checks that
+for every case.
+
+Refinement
+~~~~~~~~~~
+
+After the coarse search, with the best at (x, y) and template t, angle
+a = t mod 16 and scale s = t / 16, refinement rescores without pruning.
+Its templates are tm = 16 s + (a + 15) mod 16, t and tp = 16 s + (a + 1)
+mod 16. Position 32 is valid here, so the neighbours of a position may lie
+outside the searched rectangle.
+
+.. code-block:: text
+
+   gx = max(x - 1, 0)
+   for yy in y - 1, y, y + 1            (skipped when yy < 0 or yy > 32)
+     for tt in tm, t, tp                (tm and tp skipped when outside t_first .. t_last)
+       pass (tt, gx, yy): lane k scores (gx + k, yy) when x - 1 <= gx + k <= x + 1 and gx + k <= 32
+
+Each row yy starts a new group. Refinement scores do not change the best.
+The scores used are sc = q(x, y, t), the column pair q(x - 1, y, t) and
+q(x + 1, y, t), the row pair q(x, y - 1, t) and q(x, y + 1, t), and the
+angle pair q(x, y, tm) and q(x, y, tp). For each pair (sm, sp) the offset
+d in 1/256 of a step is
+
+* 0 with the ``EDGE`` flag, when a neighbour is outside the ROI (position
+  below 0 or above 32) or outside the template range;
+* otherwise, when sm >= sc or sp >= sc, the ``CLAMP`` flag and +128 if
+  sp > sm, -128 if sm > sp, and 0 if sm = sp (three equal scores give 0);
+* otherwise d = trunc(128 * (sp - sm) / (2 sc - sm - sp)), rounded toward
+  zero, which lies within plus or minus 127.
+
+The column pair gives ``RES_DX``, the row pair ``RES_DY`` and the angle pair
+``RES_DA``. An angle step is 22.5 degrees.
+
+ROI and template addressing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ROI pixel (x, y) is byte x mod 8 of word y * 8 + x / 8 in the search buffer.
+Template pixel (i, j) of template t is byte i mod 8 of word (t mod 4) * 128
++ j * 4 + i / 8 in template SRAM t / 4. Byte b of a word is bits
+8 b + 7 to 8 b. A lane whose window reaches past column 63 reads 0 there.
+Such a lane is never live in the coarse search or refinement.
+
+Throughput
+~~~~~~~~~~
+
+An unpruned pass takes 1,024 cycles of accumulation plus the pipeline, and
+the specification's goal is a mean of at most 1,056 cycles a pass. The
+full 32 x 32 search is 2,048 passes, 17.4 ms at 1,024 cycles, plus up to 9
+refinement passes. With pruning a pass can end early, but never before the
+scorer has finished the previous pass, and the scorer needs about 16
+divisions and up to 432 bisection steps a pass, so pruning gains at most
+about a factor of two.
+
+LANES can be set from 12 to 20. Only 16 tiles the 32-wide grid exactly. 12
+to 15 lanes need three groups a row, and 17 to 20 still need two, so the
+full search takes ceil(32 / LANES) * 32 * 32 passes. The design uses 16.
+
+Units
+-----
+
+``ncc_core`` holds the engine, the host side and the SRAM collars.
+``fieldfare_chip`` adds the pad ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 12
+
+   * - Unit
+     - Function
+     - Clock
+   * - ``search_engine``
+     - Holds the units below, from ``search_ctrl`` to ``refine``
+     - clk
+   * - ``search_ctrl``
+     - Buffer states, search start, pass and group sequencing,
+       refinement sequencing, result assembly
+     - clk
+   * - ``image_path``
+     - ROI reads, two 64-pixel row buffers, the LANES-pixel window
+     - clk
+   * - ``tmpl_path``
+     - Template word reads, byte serializer, broadcast pipeline, remaining
+       template sum
+     - clk
+   * - ``corr_lane`` x LANES
+     - 8 x 8 multiplier, 26-bit accumulator, snapshot, prune compare,
+       clock gate
+     - clk
+   * - ``win_stats``
+     - Window sum and energy for every lane in a group's first pass
+     - clk
+   * - ``tmpl_stats``
+     - 32 x (18 + 26) bits of template statistics
+     - clk
+   * - ``scorer``
+     - Shared radix-8 Booth multiplier, divider, best, thresholds, group
+       statistics
+     - clk
+   * - ``refine``
+     - Parabola fits, using the scorer's divider
+     - clk
+   * - ``spi_slave``
+     - SPI mode 0, oversampled
+     - clk
+   * - ``reg_file``
+     - Register map, results, counters, error flags
+     - clk
+   * - ``pix_capture``
+     - ROI window, pixel packing, word and frame crossings to clk
+     - pix_clk, clk
+   * - ``sram_collar`` x 10
+     - SRAM wrapper, DOUT register, BIST compare, first failing address
+     - clk
+   * - ``mbist_ctrl``
+     - March C- on all ten SRAMs in parallel
+     - clk
+   * - ``jtag_tap``
+     - IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST_START, MBIST_STATUS
+     - jtag_tck
+   * - ``status_hold``
+     - Eight-cycle hold of each status output
+     - clk
+
+SRAMs, clock gates, synchronizers and pads sit behind wrapper modules
+(``sram_512x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync`` and the pad
+wrappers), so that the rest of the RTL names no kit cell.
+
+Memory ports
+~~~~~~~~~~~~
+
+Every SRAM request comes from a register. The SRAM takes it at the next
+edge, the collar registers ``A_DOUT`` at the edge after, and ``ncc_core``
+registers the selected collar's data once more. Read data is therefore
+valid three cycles after the cycle in which the request is presented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - ``search_engine`` port
+     - Dir
+     - Function
+   * - ``tmpl_rd_en``
+     - out
+     - Template read request
+   * - ``tmpl_rd_addr[11:0]``
+     - out
+     - Bits 11:9 template SRAM, bits 8:0 word
+   * - ``tmpl_rd_data[63:0]``
+     - in
+     - Data, valid three cycles after the request
+   * - ``roi_rd_en``
+     - out
+     - ROI read request, to the searching buffer
+   * - ``roi_rd_addr[8:0]``
+     - out
+     - Word address
+   * - ``roi_rd_data[63:0]``
+     - in
+     - Data, valid three cycles after the request
+   * - ``search_buffer``
+     - out
+     - ROI buffer being searched
+   * - ``fill_buffer``
+     - out
+     - ROI buffer that capture writes, valid from the cycle after
+       ``frame_begin``
+
+Engine and host side
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - ``search_engine`` port
+     - Dir
+     - Function
+   * - ``cmd_start``
+     - in
+     - Start request, one cycle
+   * - ``auto_start``, ``prune_en``, ``tmpl_valid``
+     - in
+     - From ``CONTROL`` and the template valid flag
+   * - ``range_x_first[4:0]`` to ``range_t_last[4:0]``
+     - in
+     - Committed range, copied at start
+   * - ``bist_active``
+     - in
+     - A self-test request or run: abort the search, refuse starts
+   * - ``stat_wr``, ``stat_index[4:0]``, ``stat_sum[17:0]``,
+       ``stat_energy[25:0]``
+     - in
+     - Template statistics write, already filtered for busy
+   * - ``frame_begin``, ``frame_complete``, ``frame_abort``
+     - in
+     - Capture events in clk, one cycle each
+   * - ``busy``
+     - out
+     - Search running
+   * - ``buffer_state[3:0]``
+     - out
+     - Two bits a buffer: 0 empty, 1 filling, 2 full, 3 searching
+   * - ``err_no_frame``, ``err_no_templates``, ``err_start_busy``,
+       ``err_aborted``, ``frame_skipped``
+     - out
+     - One-cycle events
+   * - ``frames_captured[7:0]``, ``frames_skipped[7:0]``
+     - out
+     - Counters
+   * - ``result_valid``
+     - out
+     - One cycle: the result set below is final
+   * - ``result_x[5:0]``, ``result_y[5:0]``, ``result_tmpl[4:0]``,
+       ``result_q[15:0]``
+     - out
+     - Coarse best
+   * - ``result_dx[8:0]``, ``result_dy[8:0]``, ``result_da[8:0]``,
+       ``result_flags[5:0]``
+     - out
+     - Refinement, flags in ``RES_FLAGS`` order
+   * - ``result_frame[7:0]``, ``result_passes[15:0]``,
+       ``result_cycles[23:0]``
+     - out
+     - Frame number, coarse passes, coarse cycles
+
+``reg_file`` holds a result set from ``result_valid`` until ``spi_cs_n`` is
+high, and ``frames_discarded`` is counted there from ``frame_abort``.
+
+Pass boundary
+~~~~~~~~~~~~~
+
+The pass side (``search_ctrl``, the paths, the lanes and ``win_stats``) and
+the scorer meet at a pass boundary, a one-cycle ``boundary`` pulse that the
+pass side raises only while the scorer's ``ready`` is high. At the boundary
+between pass p - 1 and pass p:
+
+* the snapshot of pass p - 1 is handed over when ``snap_present`` is set:
+  ``snap_acc`` (LANES x 26 bits), ``snap_live`` (lanes in range and not
+  pruned), ``snap_tmpl``, ``snap_x0``, ``snap_y`` and ``snap_refine``.
+  They hold until the next boundary.
+* when pass p - 1 was the first of its group (``snap_first``), the window
+  statistics ``stats_sum`` (LANES x 18) and ``stats_energy`` (LANES x 26)
+  are valid in that cycle only, and the scorer copies them into its group
+  registers.
+* ``next_present``, ``next_tmpl`` and ``next_prunable`` describe pass
+  p + 1, so that the scorer computes its thresholds during pass p.
+  ``next_prunable`` is set for a coarse pass that is the third or later of
+  its group, with ``PRUNE_EN`` set.
+* the lanes take ``thr`` (LANES x 27 bits) and ``thr_valid`` (LANES), which
+  the scorer computed for pass p, and the scorer then clears
+  ``thr_valid``.
+
+``ready`` falls at a boundary with a snapshot and rises when every live
+lane of it has been scored. The scorer reads template statistics through
+two index ports of ``tmpl_stats``. It scores a refinement snapshot without
+touching the best and passes each score to ``refine`` with its position and
+template. ``search_start`` clears the best to q = 0 at (x_first, y_first,
+t_first).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - capture
+     - bist
+   * - ``clk``
+     - 8.333 ns
+     - 50 ns
+     - 8.333 ns
+     - 8.333 ns
+   * - ``pix_clk``
+     - 20 ns
+     - 50 ns
+     - 8.333 ns
+     - 20 ns
+   * - ``jtag_tck``
+     - 100 ns
+     - 100 ns
+     - 100 ns
+     - 100 ns
+
+The three clocks are asynchronous in every mode but shift, in which clk and
+pix_clk come from one tester clock. Every crossing is one of these:
+
+* pixel words with their address, held in ``pix_clk`` and qualified in
+  ``clk`` by a toggle through ``sync_2ff``;
+* frame begin, complete and abort, as toggles through ``sync_2ff``;
+* ``CAPTURE_EN`` and the ROI origin, through ``sync_2ff`` and then
+  qualified at the frame start;
+* the self-test request from ``jtag_tck`` to ``clk`` and its acknowledge
+  back, each through ``sync_2ff``;
+* the self-test results from ``clk`` to ``jtag_tck``, held once ``done``
+  is set and qualified by the synchronized ``done``;
+* the SPI inputs, each through ``sync_2ff`` in ``clk``.
+
+``rst_n`` asserts at once and releases through ``reset_sync`` in ``clk`` and
+in ``pix_clk``. ``jtag_trst_n`` resets the TAP alone. The interface
+description gives what each reset does to the ports.
+
+In scan test (``test_mode`` = 1), ``scan_en`` opens every clock gate, the
+reset synchronizers pass ``rst_n`` directly, and the TAP is held in reset.
+Eight scan chains of equal length (within 2%) are stitched after placement
+in placement order. A lockup latch (``sg13g2_dllrq_1``, clocked by the
+launching clock) is inserted at every change of clock domain along a chain,
+in both directions, and no chain ends on the first stage of a
+synchronizer. The TAP is not on a chain, because ``jtag_tck`` is not a
+shift clock.
+
+Memory self-test
+----------------
+
+``mbist_ctrl`` drives the BIST port of all ten SRAMs with one address,
+pattern and command. Each collar compares its own ``A_DOUT`` with the
+expected word two cycles after a read and keeps a fail flag and the
+address of its first failing read. ``A_BIST_EN`` changes only with no
+functional access in the two cycles before and after. March C- takes
+10 x 512 accesses, 5,120 cycles, and the run with its entry and exit takes
+under 5,200 of the 10,000 cycles allowed.
+
+Floorplan
+---------
+
+Standard cells come to about 0.80 mm2 at synthesis and 0.92 mm2 after the
+clock tree, hold cells and repair. With 1.50 mm2 of SRAM, 53% utilization
+needs a core of about 4.57 mm2, 2,140 um square. The pad ring adds 70 um of
+seal-ring space, a 70 um bond pad, the 180 um pad and about 40 um for the
+core ring on each side, so the die is about 2,860 um square with pads at
+about 140 um pitch. The floorplan script recomputes these figures from the
+synthesized cell area.
+
+The ten SRAMs are unrotated, in five strips of two, 1,569 um wide and
+centred, with corridors east and west. From north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Orientation
+     - Pins face
+   * - ``u_tmpl0``, ``u_tmpl1``
+     - R0
+     - south, into channel N
+   * - channel N (120 um)
+     - 
+     - collars of ``u_tmpl0`` to ``u_tmpl3``
+   * - ``u_tmpl2``, ``u_tmpl3``
+     - MX
+     - north, into channel N
+   * - ``u_roi0``, ``u_roi1``
+     - R0
+     - south, into the lane array
+   * - centre band
+     - 
+     - lanes, statistics, scorer, control
+   * - ``u_tmpl4``, ``u_tmpl5``
+     - R0
+     - south, into channel S
+   * - channel S (120 um)
+     - 
+     - collars of ``u_tmpl4`` to ``u_tmpl7``
+   * - ``u_tmpl6``, ``u_tmpl7``
+     - MX
+     - north, into channel S
+
+The 64-bit ROI words and the 128-bit window stay at the top of the centre
+band, under the ROI strip. Template words leave each channel through its
+ends and the corridors. Capture sits in the west corridor by the pixel
+pads, and SPI, TAP and status in the east corridor by theirs.
+
+The clock pad at the south-west corner drives a trunk up the west corridor
+to the centre band and a balanced tree there, with branches through the
+corridors into the channels. Insertion must be at most 3.5 ns from the pad
+and skew at most 0.6 ns over every sink, SRAM clock pins included. The
+SRAM clock pins lead their registers by up to 0.6 ns, which covers the
+SRAM input hold of up to 1.05 ns at the slow corner and widens the DOUT
+path.
+
+The core ring is on TopMetal1 and TopMetal2, fed by the six VDD and six VSS
+pads. TopMetal1 straps run vertically and TopMetal2 straps horizontally over
+the core, Metal5 straps cross the SRAMs' Metal4 supply pins, and Metal1
+follow-pins feed the rows. Signals use Metal1 to Metal5.
+
+Timing budget at the slow corner
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM ``A_DOUT`` to its collar register
+     - 6.42 ns, 5% OCV and 0.25 ns uncertainty leave about 1.3 ns, more
+       with the early SRAM clock
+   * - Lane accumulate loop
+     - one 26-bit add in one cycle
+   * - Template broadcast to the lanes
+     - two register stages
+   * - Booth multiplier
+     - three stages
+   * - Prune decision to the lane clock gate
+     - at most 6 cycles after the row's last pixel
+   * - ``jtag_tdo``
+     - 55 ns from the falling edge, pad included
+   * - Pixel inputs
+     - 9 ns maximum and 2 ns minimum against ``pix_clk``, registered at
+       the pads
+
+Setup must be within 5% of the period (WNS no worse than -0.42 ns) after
+placement, with scan flops, clock gates, OCV and uncertainty, before
+routing starts.
