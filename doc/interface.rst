@@ -175,10 +175,14 @@ is data:
    * - other
      - Ignored to the end of the transfer. ``spi_miso`` stays low.
 
-After each data byte the address increments by one, except at
-``TMPL_DATA``, which keeps its address so that a burst streams template
-pixels. A read value is taken when its first bit is shifted out, and a
-write takes effect when the last bit of the byte has been sampled. A
+After each data byte the address increments by one, except in a write
+burst at ``TMPL_DATA``, which keeps its address so that the burst streams
+template pixels. A read burst steps past ``TMPL_DATA`` like any other
+address. A read value is taken when its first bit is shifted out, and a
+write takes effect when the last bit of the byte has been sampled. The
+falling edge after the last bit of a read byte already takes the next
+address, so a read burst that ends just before ``RES_X`` clears
+``RESULT_NEW``. A
 transfer that ends in the middle of a byte has no effect for that byte.
 ``spi_miso`` is low during the command and address bytes and while
 ``spi_cs_n`` is high.
@@ -428,7 +432,10 @@ The result registers ``RES_X`` to ``RES_CYCLES`` form one result set. A new
 set is written in a single cycle, only while ``spi_cs_n`` is high. A set
 that arrives during a transfer waits until the transfer ends, so one burst
 always returns one consistent set. ``RESULT_NEW`` and ``st_ready`` rise with
-the update, and ``RES_COUNT`` increments.
+the update, and ``RES_COUNT`` increments. ``RES_FLAGS.MATCH`` and
+``st_match`` are evaluated against ``MATCH_LEVEL`` when the set is written.
+If several sets arrive during one transfer, only the newest is applied and
+``RES_COUNT`` steps by one.
 
 Pixel port and capture
 ----------------------
@@ -441,7 +448,9 @@ y * 8 + x / 8, byte x mod 8 (bits 8 * (x mod 8) + 7 down to 8 * (x mod 8)).
 
 Capture starts only on a rising edge of ``pix_fval`` seen while
 ``CAPTURE_EN`` is set, with the self-test idle. ``ROI_X`` and ``ROI_Y`` are
-taken at that edge and hold for the frame. Pixels are packed eight to a
+taken at that edge and hold for the frame. Change them between frames,
+because a change within about three ``pix_clk`` cycles of a frame start
+can be taken in part. Pixels are packed eight to a
 word and written as whole words. An ROI line counts only when all 64 of its
 pixels arrived, and the pixel packer is cleared at every line end. A frame
 completes at the end of its 64th ROI line, when all 64 ROI lines counted.
@@ -471,7 +480,18 @@ one is full and at most one is searching.
   start with templates not valid is refused and sets
   ``ERROR.NO_TEMPLATES``. A start while busy sets ``ERROR.START_BUSY``. A
   refused start changes nothing else.
-* At the end of a search the searching buffer becomes empty.
+* At the end of a search the searching buffer becomes empty. A start in
+  the cycle a search ends is refused with ``ERROR.START_BUSY``, and an
+  automatic start follows in the next cycle.
+* A refused start sets ``NO_TEMPLATES`` and ``NO_FRAME`` together when both
+  apply. While a search or self-test runs it sets only ``START_BUSY``.
+* ``COMMAND.TMPL_VALID``, ``TMPL_INVALID`` and ``RANGE_COMMIT`` act before
+  a ``START`` written in the same byte. ``TMPL_INVALID`` wins over
+  ``TMPL_VALID`` in one byte, and ``TMPL_VALID`` is ignored during a
+  self-test.
+* A frame that starts with both buffers empty goes to buffer 0.
+* A self-test request drops a waiting full frame and counts it as skipped.
+  A frame that begins during a self-test is ignored.
 
 The search range is staged in ``X_FIRST`` to ``T_LAST`` and committed by
 ``COMMAND.RANGE_COMMIT``. A commit with a first value above its last is
@@ -489,8 +509,9 @@ a pixel sum (18 bits) and a sum of squares (26 bits), which you compute and
 write through ``STAT_SUM`` and ``STAT_ENERGY``. A search uses them as
 given, so wrong statistics give wrong scores.
 
-Template data and statistics writes while a search or self-test runs are
-ignored and set ``ERROR.WRITE_BUSY``. The template pointer still increments,
+Template data writes and statistics stores (writes of 0x1E) while a
+search or self-test runs are ignored and set ``ERROR.WRITE_BUSY``. The
+staging registers 0x17 to 0x1D can be written at any time. The template pointer still increments,
 so you can repeat the whole burst later. A search is refused until you set
 ``COMMAND.TMPL_VALID``. A self-test clears it, because March C- overwrites
 every SRAM.
@@ -543,7 +564,8 @@ functional SRAM access at least two cycles away from each change of
 ``A_BIST_EN``. The self-test runs March C- (up w0; up r0 w1; up r1 w0;
 down r0 w1; down r1 w0; down r0) with all-zero and all-one words on the
 ten SRAMs in parallel and ends within 10,000 core cycles. Results hold
-until the next request or ``rst_n``. After a run both ROI buffers are empty
+until the next request or ``rst_n``. After ``MBIST_START``, ``done`` reads 0
+until the new run has finished, so a stale pass is never shown. After a run both ROI buffers are empty
 and the templates are marked invalid.
 
 ``jtag_tdo`` changes on the falling edge of ``jtag_tck``. Strobe it at

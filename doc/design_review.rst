@@ -1,0 +1,242 @@
+Fieldfare design review
+=======================
+
+Fieldfare's plan was checked before design work by working concrete cases
+through it: ordinary searches, limits, errors and mode changes, and the
+timing, area and power budgets. Each fault below was shown with a failing
+case. The plan and the specification were changed for every fault except
+R9, where the reason for keeping the limits is given. A second round over
+the specification added the cases S1 to S6.
+
+The last column names the check that covers each row. Bench runs are
+selected with ``+test=NAME`` and take their cases from ``tests/cases`` (a
+list of cases with ``+case=``). You run the reference model's own tests
+with ``python3 model/test_ncc_model.py`` and rebuild the bench cases with
+``python3 model/gen_cases.py``. The sign-off run and the project's own
+scripts are started by ``make signoff``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A near-perfect match in group 0 lets every later lane prune after
+       row 0, so a pass ends at about cycle 38. The scorer still needs
+       about 272 divider cycles and 416 multiplier issues for the previous
+       snapshot, which the next one overwrites. The next pass then prunes
+       with the previous template's thresholds and can drop the true best.
+     - High
+     - Each threshold carries a valid bit for its own pass, and a lane
+       without one is never pruned. A pass ends only after the scorer has
+       finished the previous snapshot, and pruned lanes are not scored.
+       Pruning therefore gains at most about a factor of two.
+     - ``+test=pruned`` with cases ``pruned_on`` and ``pruned_off``
+       (equal to each other and to the model), case ``pruned_near``,
+       model test ``test_pruned_equals_unpruned``
+   * - R2
+     - Template 31 of group g is scored during the first pass of group
+       g + 1, while ``win_stats`` already sums the new windows, so its num
+       and vI use the wrong group's statistics.
+     - Medium
+     - The scorer copies each lane's window sum and energy (44 bits) into
+       its own group registers at the end of the group's first pass.
+     - ``+test=refine`` with case ``r2`` (best is template 31 at lane 15,
+       different windows in the next group)
+   * - R3
+     - With the best at x = 31 and scores of 35,000, 40,000 and 44,000 at
+       x = 30, 31 and 32, the parabola gives +4.5 pixels (1,152 in 1/256
+       steps). A flatter curve overflows the offset field. The same
+       happens at y = 31, at the edges of a narrowed rectangle and at an
+       angle neighbour outside a narrowed template range.
+     - Medium
+     - A neighbour that scores at least the centre clamps the offset to
+       128 toward it and sets ``CLAMP``. A neighbour outside the ROI or
+       the template range gives 0 and sets ``EDGE``.
+     - ``+test=refine`` with cases ``r3_x32``, ``r3_y32``, ``r3_rect`` and
+       ``r3_angle15``, model test ``test_refine_offsets``
+   * - R4
+     - The swap fired only when a frame completed with the engine idle.
+       A frame completing during a search was never swapped in, so the
+       next search repeated the old frame, or every later frame was
+       dropped with the error stuck. A start after reset searched
+       uninitialised memory.
+     - High
+     - Buffer states are levels (empty, filling, full, searching). An
+       idle engine takes a waiting full buffer. A new frame overwrites an
+       unsearched full one and counts as skipped. A start without a full
+       buffer is refused with ``NO_FRAME``, and a frame that completes in
+       the cycle of a start is the one searched.
+     - ``+test=buffers``, model tests ``test_buffers_*``
+   * - R5
+     - A group needs LANES + 31 pixels. At 20 lanes that is 51 pixels
+       against a 48-pixel row buffer, and refinement's group starting at
+       x - 1 is not word-aligned. On the 32-wide grid, 17 to 20 lanes
+       still need two groups a row and 12 to 15 need three.
+     - Medium
+     - Each row buffer holds a whole 64-pixel row. The specification
+       gives the tiling and the pass count for every LANES, and the choice
+       is recorded with the first synthesis.
+     - Model test ``test_group_spans`` (every coarse group and every
+       refinement start for 12 to 20 lanes, and a failing 48-pixel row),
+       the bench runs at the chosen LANES against the model's cases
+   * - R6
+     - A self-test started during a search reads its own patterns into the
+       score. Capture words land next to an ``A_BIST_EN`` change. A TAP
+       reset in mid-run drops or restarts the run. Afterwards every word
+       is 0, so the next search reports (0, 0) with no error.
+     - Medium
+     - The TAP requests a run by a request and acknowledge handshake, and
+       each request runs exactly one complete March C-. Results hold until
+       the next request or ``rst_n``. A request aborts a search
+       (``ABORTED``), discards a frame in capture, and keeps functional
+       accesses two cycles away from every ``A_BIST_EN`` change. After a
+       run both buffers are empty and the templates are invalid.
+     - ``+test=bist``, model test ``test_buffers_bist_mid_capture``
+   * - R7
+     - ``rst_n`` pulsed at bit 3 of an SPI write's data releases with
+       ``spi_cs_n`` still low. The slave takes the remaining bits as a new
+       command (0xC8) and writes a register that the host never addressed.
+       A release in mid-frame, or ``pix_clk`` restarting after a release,
+       captures a partial frame.
+     - Medium
+     - The SPI slave arms only after it has sampled ``spi_cs_n`` high.
+       Capture arms only on a new frame and discards a frame with fewer
+       than 64 complete ROI lines. The interface description gives the
+       shortest gap from the release of ``rst_n`` to a transfer.
+     - ``+test=reset``
+   * - R8
+     - Launched on the falling edge of ``jtag_tck`` and strobed on the next
+       rising edge, ``jtag_tdo`` has 5 ns less 0.25 ns of uncertainty. The
+       input pad, clock inverter, flop and output pad into 5 pF take
+       5.08 ns at the slow corner with OCV, a slack of -0.33 ns.
+     - High
+     - ``jtag_tdo`` still changes on the falling edge, as IEEE 1149.1
+       requires, and the tester strobes it 45 ns before the next falling
+       edge, which leaves 55 ns. The chain and TAP description states the
+       strobe point.
+     - Sign-off setup and hold on ``jtag_tdo`` in every mode at both
+       corners, ``+test=tap`` (TDO sampled at the stated strobe, also on
+       the final netlist)
+   * - R9
+     - The cell ceiling of 64,000 is twice the estimate, and no limit
+       bounds insertion delay, skew or utilization, so a tree with 5 ns of
+       insertion on a 40% core would still pass sign-off.
+     - High
+     - No change to the limits. Synthesis settings alone move the cell
+       count by half, so the ceiling stays at twice the estimate. The
+       project's own scripts count instances after scan insertion against
+       32,000, and measure insertion from the clock pad, skew over every
+       sink with the SRAM clock pins, and core utilization. A miss stands
+       in ``signoff/pending``.
+     - Those scripts under ``make signoff``, each seen to fail once on a
+       bad input
+   * - R10
+     - ``A_DIN`` and ``A_BM`` need 1.05 ns of hold at the slow corner, not
+       0.85 ns. With balanced clocks each of 2,810 checked inputs needs
+       about 0.77 ns, two delay cells, about 87,000 um2 in all, which is
+       10% of cell area against the 8% limit.
+     - Medium
+     - The SRAM clock pins lead the registers that feed and capture them
+       by up to 0.6 ns, inside the skew target, which also widens the DOUT
+       path. Broadcast bits take their delay ahead of their fan-out. Hold
+       cells are planned at about 3% of cell area.
+     - The project script for hold-cell area after repair, sign-off hold
+       at both corners on every SRAM input. RTL simulation cannot show it.
+   * - R11
+     - March C- accesses all ten SRAMs every cycle, about 89 mW against
+       about 3 mW of SRAM power in the workload. That is about 1.9 times
+       the power that sizes the grid, and a grid sized for the workload
+       alone drops about 3.8% during a self-test at 120 MHz.
+     - Medium
+     - The straps are sized for the self-test as well.
+     - The project's static IR run with the self-test's activity, held
+       to 2%
+   * - R12
+     - The plan had TopMetal1 horizontal and TopMetal2 vertical, the
+       reverse of the PDK's technology LEF.
+     - Low
+     - TopMetal1 runs vertically and TopMetal2 horizontally.
+     - The floorplan check of the grid's layers and directions
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - With ``AUTO_START`` set, a host burst that reads ``RES_X`` to
+       ``RES_CYCLES`` while a search ends returns some fields of one frame
+       and the rest of the next.
+     - Medium
+     - ``reg_file`` writes a new result set in a single cycle, only while
+       ``spi_cs_n`` is high. A set that arrives during a transfer waits
+       for its end.
+     - ``+test=results`` (a read burst held open while a search delivers
+       its result)
+   * - S2
+     - A camera line that ends inside the ROI (640-pixel lines with
+       ``ROI_X`` = 600, or ``pix_lval`` falling early) leaves the previous
+       frame's pixels in the buffer, and the frame is still accepted as
+       full.
+     - High
+     - An ROI line counts only when all 64 of its pixels arrived, and the
+       pixel packer is cleared at every line end. A frame without 64
+       complete ROI lines is discarded and counted in
+       ``FRAMES_DISCARDED``.
+     - ``+test=buffers`` (640-pixel lines and a cut line)
+   * - S3
+     - Setting LANES to the value nearest 32,000 instances picks 13 or 14
+       lanes, which need three groups a row, so a full search takes 3,072
+       passes instead of 2,048 and loses a third of the throughput.
+     - Medium
+     - LANES stays 16, and 32,000 instances is an estimate. The instance
+       count after scan insertion is reported against it.
+     - The project's instance count under ``make signoff``,
+       ``+test=workload`` (``FIGURE pass_cycles``), model test
+       ``test_pass_order``
+   * - S4
+     - The search range registers had no rule for a write during a
+       search, so a host that narrows the range for the next frame can
+       change the current search between groups, and refinement can use a
+       template range that the coarse search did not.
+     - Medium
+     - The range is staged in ``X_FIRST`` to ``T_LAST`` and committed by
+       ``COMMAND.RANGE_COMMIT``. A start copies the committed range into
+       working registers, which hold through refinement.
+     - ``+test=results`` (a commit during a search, a refused commit)
+   * - S5
+     - The refinement offset was undefined when both neighbours outscore
+       the centre, or when all three scores are equal (a round part whose
+       rotated templates are identical).
+     - Medium
+     - The offset is +128 or -128 toward the larger neighbour with
+       ``CLAMP``, and 0 with ``CLAMP`` when the neighbours are equal,
+       three equal scores included.
+     - ``+test=refine`` with cases ``c5_both`` and ``c5_round``, model
+       test ``test_refine_offsets``
+   * - S6
+     - Scan chains got a lockup latch only where they pass from
+       ``pix_clk`` to ``clk``. A chain that passes from ``clk`` to
+       ``pix_clk`` fails hold in shift, where both clocks come from one
+       tester clock through different trees.
+     - Medium
+     - A lockup latch is placed at every change of clock domain along a
+       chain, in both directions.
+     - The chain check, which counts the lockup latches, and the scan
+       shift simulation through every chain. Neither exists yet, because
+       scan stitching is a later stage.

@@ -1,0 +1,12 @@
+// I/O supply pad
+
+module pad_iovdd;
+
+    // Leave out the supply pins, which the Liberty does not list and the flow connects globally.
+    // Keep the cell, which has no signal pin for synthesis to follow.
+    /* verilator lint_off PINMISSING */
+    (* keep *)
+    sg13g2_IOPadIOVdd u_cell ();
+    /* verilator lint_on PINMISSING */
+
+endmodule
