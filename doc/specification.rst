@@ -422,16 +422,26 @@ under 5,200 of the 10,000 cycles allowed.
 Floorplan
 ---------
 
-Standard cells come to about 0.80 mm2 at synthesis and 0.92 mm2 after the
-clock tree, hold cells and repair. With 1.50 mm2 of SRAM, 53% utilization
-needs a core of about 4.57 mm2, 2,140 um square. The pad ring adds 70 um of
-seal-ring space, a 70 um bond pad, the 180 um pad and about 40 um for the
-core ring on each side, so the die is about 2,860 um square with pads at
-about 140 um pitch. The floorplan script recomputes these figures from the
-synthesized cell area.
+The first synthesis at LANES = 16 gave 72,650 standard cells after scan
+replacement, with 10,710 scan flops, and 1.26 mm2 of cell area. With
+1.50 mm2 of SRAM, 53% utilization needs a core of 5.21 mm2. The floorplan
+script computes the core from the synthesized cell area, taking each flop
+at its scan twin's area, and rounds it up to whole rows and sites: 2,298 um
+square. The pad ring adds 70 um of seal-ring space, a 70 um bond pad, the
+180 um pad and about 40 um for the core ring on each side, so the die is
+3,024 um square with pads at about 170 um pitch. Placement adds buffers and
+ties to 84,655 cells and 1.36 mm2 (54.1%).
+
+The plan's estimate was 32,000 instances, about 0.80 mm2, and a core of
+2,140 um. The scorer alone takes 21,000 to 32,000 cells (depending on how
+ABC maps it) against the 7,000 estimated, and ABC's delay mapping, which
+the 120 MHz clock needs, adds about half again to every unit. Fewer lanes
+do not bring the count near 32,000: 12 lanes save about 4,400 cells, 6%,
+and need three groups a row, so a full search takes 3,072 passes instead
+of 2,048, a third less throughput. LANES stays at 16.
 
 The ten SRAMs are unrotated, in five strips of two, 1,569 um wide and
-centred, with corridors east and west. From north to south:
+centred, with corridors of about 365 um east and west. From north to south:
 
 .. list-table::
    :header-rows: 1

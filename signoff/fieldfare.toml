@@ -53,6 +53,11 @@ model = ["tb/sram_512x64_model.sv"]
 name = ["*u_pad_scan_out_*/pad", "*u_pad_jtag_tdo*/pad", "*u_pad_spi_miso*/pad", "*u_pad_st_*/pad"]
 reason = "sg13g2_IOPadOut16mA limits its pad pin to 2.1 pF, below the 5 pF board load that its delay tables reach"
 
+# SRAM read data
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units, a limit that no load meets; the flow reads 0.064 pF, the value meant in farads"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,84 @@
+# Fieldfare flow settings
+
+set design_top fieldfare_chip
+set thread_count 8
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set io_lef $platform_dir/lef/sg13g2_io.lef
+set bondpad_lef $platform_dir/lef/bondpad_70x70.lef
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef $platform_dir/lef/$sram_master.lef
+
+# The SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, meant in
+# farads, which stops the resizer. The flow reads a run-time copy that make
+# writes with 0.064 pF, the end of the pin's load tables.
+set sram_slow_lib $::env(OUT_DIR)/kit/${sram_master}_slow_1p08V_125C.lib
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $sram_slow_lib]
+
+# Synthesis
+set clock_period_ps 8333
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+
+# Scan
+set scan_enable_port scan_en
+
+# Floorplan
+set site CoreSite
+set target_utilization 0.53
+set io_length 180.0
+set bondpad_size 70.0
+set sealring_offset 70.0
+set core_ring_space 40.0
+set macro_halo 20.0
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers {Metal2 Metal5}
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Strips from each core edge inwards: anchor, gap to the previous strip or
+# edge, collars from west to east, orientation
+set macro_strips {
+  {top    0   {u_tmpl0 u_tmpl1} R0}
+  {top    120 {u_tmpl2 u_tmpl3} MX}
+  {top    20  {u_roi0 u_roi1}   R0}
+  {bottom 0   {u_tmpl6 u_tmpl7} MX}
+  {bottom 120 {u_tmpl4 u_tmpl5} R0}
+}
+
+# Pad ring, in the order of the interface description
+set pads_south {clk VDD rst_n test_mode VSS scan_in[0] scan_in[1] IOVDD IOVSS scan_in[2] scan_in[3] VDD scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set pads_east {jtag_trst_n jtag_tck jtag_tdo VSS jtag_tms jtag_tdi IOVDD IOVSS spi_sclk spi_cs_n VDD spi_mosi spi_miso VSS st_match st_error}
+set pads_north {st_ready st_busy VDD scan_en scan_out[7] IOVDD IOVSS scan_out[6] scan_out[5] VDD scan_out[4] scan_in[7] VSS scan_in[6] scan_in[5] scan_in[4]}
+set pads_west {pix_data[7] pix_data[6] VSS pix_data[5] pix_data[4] IOVDD IOVSS pix_data[3] pix_data[2] VDD pix_data[1] pix_data[0] pix_fval pix_lval VSS pix_clk}
+
+# Power grid
+set ring_width 10.0
+set ring_spacing 4.0
+set ring_offset 6.0
+set top1_strap {width 6.0 pitch 75.6 offset 37.8}
+set top2_strap {width 6.0 pitch 75.6 offset 37.8}
+set metal5_strap {width 2.0 pitch 20.0 offset 8.0}
+set followpin_width 0.44
+
+# Placement. Global placement and the repair of slew, capacitance and fanout
+# see func alone, because with all three modes loaded placement took twice as
+# long and repair_design buffered the clock nets. The setup repair before
+# legalization sees every timed mode.
+set gplace_modes {func}
+set timed_modes {func capture bist}
+set place_density 0.60
+set cell_padding 1
+set tie_bin 40.0
+set tie_fanout 8
+set timing_driven 1
+set routability_driven 1

@@ -1,0 +1,73 @@
+# Fieldfare synthesis
+
+yosys -import
+source flow/settings.tcl
+
+set out_dir $::env(OUT_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $out_dir $report_dir
+
+# Read kit cells as black boxes, then the RTL
+foreach lib $slow_libs {
+  read_liberty -lib $lib
+}
+set define_args {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend define_args -D $define
+}
+read_slang -D SYNTHESIS {*}$define_args --threads $thread_count --top $design_top {*}$::env(SYNTH_FILES)
+hierarchy -check -top $design_top
+
+# Keep every pad, supply pads included, and the hand-placed kit cells in the wrappers
+setattr -set keep 1 t:sg13g2_IOPad* t:sg13g2_slgcp_1 t:sg13g2_dllrq_1
+
+# Elaborate, flatten and optimize
+synth -top $design_top -flatten -booth -noabc -run :fine \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Keep every register that survived the coarse pass. opt_merge would
+# otherwise fold equal registers into one, across lanes too, which undoes
+# duplication for fanout and leaves equivalence without a register to match.
+setattr -set keep 1 {t:$*ff*}
+synth -top $design_top -noabc -run fine:check \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete {t:$print}
+
+# Name every flop after the register it holds, so that equivalence matches by name
+yosys rename -wire {t:$_*DFF*} {t:$_DLATCH*}
+opt -purge
+
+# Map latches and flops
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+techmap -map $platform_dir/cells_latch.v
+dfflibmap -liberty [lindex $slow_libs 0] {*}$dont_use_args
+opt
+
+# Map logic for delay, which ORFS's abc_area.script does despite its name
+set liberty_args {}
+foreach lib $slow_libs {
+  lappend liberty_args -liberty $lib
+}
+set constraint_file $out_dir/abc.constr
+set constraint [open $constraint_file w]
+puts $constraint "set_driving_cell $abc_driver"
+puts $constraint "set_load $abc_load_ff"
+close $constraint
+setundef -zero
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
+  -constr $constraint_file -D $clock_period_ps
+
+# Clean up the netlist for the placer
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf sg13g2_buf_1 A X
+check -assert -mapped
+
+# Report and write
+tee -o $report_dir/synth_stat.txt stat {*}$liberty_args
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

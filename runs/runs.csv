@@ -1,0 +1,9 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,instances
+r01_scan_replace,08b3e8b+,scan,,,,,,,
+r02_sram_max_cap,08b3e8b+,global placement,,,,,,,
+r03_repair_after_ties,08b3e8b+,global placement,,,,,,,
+r04_setup_after_placement,08b3e8b+,detailed placement,-0.595,-142.562,-0.644,,,,
+r05_capture_mode,08b3e8b+,detailed placement,-0.694,-12.244,-0.546,,,1335386,81697
+r07_landing_checks,c1b9d2f+,detailed placement,-0.248,-0.992,-0.462,,,1366655,85612
+r08_modes_in_placement,c1b9d2f+,detailed placement,-0.158,-0.293,-0.587,,,1371657,86544
+r09_placement,c1b9d2f+,detailed placement,-0.158,-0.293,-0.587,,,1357944,84655
