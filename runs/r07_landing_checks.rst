@@ -63,3 +63,14 @@ landing checks stay red until then.
    * - ``bist``
      - 3
      - 0
+
+Follow-up. The SPI inputs, and the pixel inputs in the scan modes, now get
+a zero input delay against ``clk`` and ``pix_clk`` beside their
+``set_max_delay`` bound. The constraint checks were run again on the same
+placed database (``3_2_dplace.odb`` of run r09), one session a mode::
+
+   func: 10710 open scan data inputs left for stitching
+   func: 0 failures
+   shift: 0 failures
+   capture: 0 failures
+   bist: 0 failures
