@@ -36,12 +36,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "pix_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "jtag_tck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "jtag_trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fieldfare_tb",
     "files": [
@@ -54,29 +76,44 @@
       "tb/fieldfare_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
-      "+test=workload +case=workload",
-      "+test=pruned +case=pruned_on,pruned_off",
-      "+test=refine +case=r2,r3_x32,r3_y32,r3_rect,r3_angle15",
-      "+test=refine +case=c5_both,c5_round",
-      "+test=buffers +case=results",
-      "+test=results +case=results",
+      "+test=workload +case=workload +preload=workload/1",
+      "+test=pruned +case=pruned_on,pruned_off +preload=pruned_on",
+      "+test=refine +case=r2+P,r3_y32@16,c5_both,saturate +preload=r2,r3_y32@16,c5_both,saturate",
+      "+test=results +case=results@16,r3_x32@16:12,flat:11+P +preload=results@16,flat",
+      "+test=buffers +case=r3_angle15@16",
+      "+test=reset +case=c5_both +preload=c5_both",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_tmpl3 +fault_addr=77 +fault_bit=12 +fault_stuck=1 +sram_fault2=u_roi0 +fault_addr2=300 +fault_bit2=63 +fault_stuck2=0",
-      "+test=reset +case=results",
+      "+test=bist_fault +sram_fault=u_tmpl3 +fault_addr=123 +fault_bit=7 +fault_stuck=1 +sram_fault2=u_roi0 +fault_addr2=400 +fault_bit2=63 +fault_stuck2=0",
       "+test=tap",
-      "+test=spi10"
+      "+test=spi10",
+      "+test=refine +case=c5_round@16,r3_rect:4,r3_rect:10,r3_rect:14 +preload=c5_round@16,r3_rect",
+      "+test=pruned +case=pruned_near +preload=pruned_near"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ncc_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": null},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["N. Besli and R. G. Deshmukh, A 54x54-bit multiplier with a new redundant binary Booth's encoding, sections 3 and 4"]
+    "documents": [
+      "N. Besli and R. G. Deshmukh, A 54x54-bit multiplier with a new redundant binary Booth's encoding, sections 3 and 4"
+    ]
   }
 }
