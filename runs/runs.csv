@@ -7,3 +7,6 @@ r05_capture_mode,08b3e8b+,detailed placement,-0.694,-12.244,-0.546,,,1335386,816
 r07_landing_checks,c1b9d2f+,detailed placement,-0.248,-0.992,-0.462,,,1366655,85612
 r08_modes_in_placement,c1b9d2f+,detailed placement,-0.158,-0.293,-0.587,,,1371657,86544
 r09_placement,c1b9d2f+,detailed placement,-0.158,-0.293,-0.587,,,1357944,84655
+b02_first_pass_global_route,c1b9d2f,clock tree,-0.371,-0.544,-0.576,,,1452861,88142
+b02_first_pass_global_route,c1b9d2f,hold repair,-0.370,-0.536,0.050,,,1478201,89694
+b02_first_pass_global_route,c1b9d2f,global route,-0.037,-0.037,-0.156,0,,1492001,90564

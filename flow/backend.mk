@@ -1,0 +1,84 @@
+# Fieldfare back end, from the placed design to the GDS
+
+BACKEND_TCL := $(FLOW_TCL) flow/backend_settings.tcl flow/backend_procs.tcl
+DESIGN_TOP := fieldfare_chip
+SRAM_FAST_LIB_NAME := RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+SRAM_FAST_LIB := $(BUILD)/kit/$(SRAM_FAST_LIB_NAME)
+
+# Checkpoints, in flow order
+STITCH_DB := $(BUILD)/4_1_scan.odb
+CTS_DB := $(BUILD)/4_2_cts.odb
+HOLD_DB := $(BUILD)/4_3_hold.odb
+SPARES_DB := $(BUILD)/4_4_spares.odb
+GRT_DB := $(BUILD)/5_1_grt.odb
+ROUTE_DB := $(BUILD)/5_2_route.odb
+FINAL_DB := $(BUILD)/6_final.odb
+FINAL_GDS := $(BUILD)/6_final.gds
+
+.PHONY: scan-stitch cts global-route route final gds
+
+scan-stitch: $(STITCH_DB)
+cts: $(HOLD_DB)
+global-route: $(GRT_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+
+# Run-time copy of the SRAM's fast Liberty, with the same A_DOUT limit fixed
+# as in the slow copy
+$(BUILD)/kit_fast.sha: FORCE
+	$(call stamp,$(PLATFORM_DIR)/lib/$(SRAM_FAST_LIB_NAME))
+
+$(SRAM_FAST_LIB): $(BUILD)/kit_fast.sha
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $(PLATFORM_DIR)/lib/$(SRAM_FAST_LIB_NAME) > $@
+	@grep -q 'max_capacitance  : "0.064"' $@ || { echo "SRAM Liberty changed, A_DOUT max_capacitance not found"; rm $@; exit 1; }
+
+$(BUILD)/4_1_scan.sha: $(DPLACE_DB) FORCE
+	$(call stamp,$(DPLACE_DB) flow/scan_stitch.tcl $(BACKEND_TCL))
+
+$(STITCH_DB): $(BUILD)/4_1_scan.sha
+	$(call run_stage,4_1_scan,$(OPENROAD) flow/scan_stitch.tcl)
+
+$(BUILD)/4_2_cts.sha: $(STITCH_DB) FORCE
+	$(call stamp,$(STITCH_DB) flow/cts.tcl $(BACKEND_TCL) $(SDC))
+
+$(CTS_DB): $(BUILD)/4_2_cts.sha
+	$(call run_stage,4_2_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/4_3_hold.sha: $(CTS_DB) $(SRAM_FAST_LIB) FORCE
+	$(call stamp,$(CTS_DB) $(SRAM_FAST_LIB) flow/hold.tcl $(BACKEND_TCL) $(SDC))
+
+$(HOLD_DB): $(BUILD)/4_3_hold.sha
+	$(call run_stage,4_3_hold,$(OPENROAD) flow/hold.tcl)
+
+$(BUILD)/4_4_spares.sha: $(HOLD_DB) FORCE
+	$(call stamp,$(HOLD_DB) flow/spares.tcl $(BACKEND_TCL))
+
+$(SPARES_DB): $(BUILD)/4_4_spares.sha
+	$(call run_stage,4_4_spares,$(OPENROAD) flow/spares.tcl)
+
+$(BUILD)/5_1_grt.sha: $(SPARES_DB) $(SRAM_FAST_LIB) FORCE
+	$(call stamp,$(SPARES_DB) $(SRAM_FAST_LIB) flow/global_route.tcl $(BACKEND_TCL) $(SDC))
+
+$(GRT_DB): $(BUILD)/5_1_grt.sha
+	$(call run_stage,5_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/5_2_route.sha: $(GRT_DB) FORCE
+	$(call stamp,$(GRT_DB) flow/route.tcl $(BACKEND_TCL))
+
+$(ROUTE_DB): $(BUILD)/5_2_route.sha
+	$(call run_stage,5_2_route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/6_final.sha: $(ROUTE_DB) $(SRAM_FAST_LIB) FORCE
+	$(call stamp,$(ROUTE_DB) $(SRAM_FAST_LIB) flow/finish.tcl $(BACKEND_TCL) $(SDC))
+
+$(FINAL_DB): $(BUILD)/6_final.sha
+	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
+
+# Stream out with the seal ring and metal fill
+$(BUILD)/gds.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) flow/gds.py)
+
+$(FINAL_GDS): $(BUILD)/gds.sha
+	$(call run_stage,6_gds,$(PYTHON_EXE) flow/gds.py --build $(BUILD) --top $(DESIGN_TOP))

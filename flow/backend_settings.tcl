@@ -1,0 +1,60 @@
+# Fieldfare back-end settings
+
+# Six threads for every back-end session
+set thread_count 6
+set_thread_count $thread_count
+
+# Fast corner views. The SRAM's fast Liberty has the same A_DOUT limit written
+# in farads as the slow one, so make writes a run-time copy of it too.
+set sram_fast_lib $::env(OUT_DIR)/kit/${sram_master}_fast_1p32V_m55C.lib
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $sram_fast_lib]
+
+# Scan chains
+set chain_count 8
+set lockup_cell sg13g2_dllrq_1
+set scan_out_gate sg13g2_and2_1
+set test_mode_port test_mode
+set shift_clocks {clk pix_clk}
+set synchronizer_first_stage {*_sync.stage1_q*}
+set snake_row 20.0
+
+# Clock tree. The Liberty's fanout limit of 8 binds the leaves.
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_leaf_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 500
+
+# Clock balancing after the tree. The wire delay is an estimate for choosing a
+# tap, and each round measures again.
+set sram_clock_lead 0.3
+set clock_balance_tolerance 0.08
+set clock_balance_rounds 3
+set clock_move_radius 1000.0
+set clock_wire_delay 0.0002
+set clock_delay_buffer sg13g2_buf_4
+set clock_delay_step 0.1
+set clock_delay_limit 3
+
+# Hold repair, at both corners in every mode
+set hold_modes {func shift capture bist}
+set hold_margin 0.05
+set hold_buffer_percent 8
+
+# Spare cells, one group in each square of spare_pitch microns of free core
+set spare_pitch 250.0
+set spare_group {sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_inv_4
+  sg13g2_buf_4 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_sdfrbpq_1}
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+
+# Finishing
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

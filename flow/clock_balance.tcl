@@ -1,0 +1,183 @@
+# Fieldfare clock balancing
+
+# Nets of the clk tree above the clock gates, each with its driver's place
+# and output arrival
+proc tree_nets {} {
+  set found {}
+  set nets [list [[[pad clk] findITerm p2c] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set source [driver $net]
+    set inst [$source getInst]
+    lassign [[$source getBBox] ll] x y
+    set arrival [get_property [get_pins [$inst getName]/[[$source getMTerm] getName]] arrival_max_rise]
+    lappend found [list $net [microns $x] [microns $y] $arrival]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+        set output [[[$iterm getInst] findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Register clock pins on a net and below it through buffers
+proc sinks_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[string match sg13g2_sdf* $master] || $master eq $::lockup_cell} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Move the pins of one net to the tree net nearby whose arrival, plus the
+# wire to get there, comes closest to the wanted arrival
+proc move_to_tree {iterms wanted tree} {
+  lassign [[[lindex $iterms 0] getBBox] ll] x y
+  set x [microns $x]
+  set y [microns $y]
+  set old_net [[lindex $iterms 0] getNet]
+  set best $old_net
+  set best_error 1e9
+  set best_text ""
+  foreach item $tree {
+    lassign $item net net_x net_y arrival
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance > $::clock_move_radius} {
+      continue
+    }
+    set error [expr {abs($arrival + $distance * $::clock_wire_delay - $wanted)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_text [format "%.3f ns at %.0f um" $arrival $distance]
+    }
+  }
+  set name [[[lindex $iterms 0] getInst] getName]
+  if {$best eq $old_net} {
+    puts [format "  %s stays, wanted %.3f ns" $name $wanted]
+    return 0
+  }
+  puts [format "  %s to %s, wanted %.3f ns, tap %s" $name [$best getName] $wanted $best_text]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $best
+  }
+  return 1
+}
+
+# Median arrival of the registers that hang on the tree without a gate
+proc free_median {tree} {
+  set arrivals {}
+  foreach item $tree {
+    foreach iterm [[lindex $item 0] getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match sg13g2_sdf* $master] || $master eq $::lockup_cell)} {
+        lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      }
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# Groups to balance: each gate on clk with the gap between its registers'
+# mean arrival and the target, and each SRAM with the gap between its clock
+# pin and the target less its lead. A positive gap is late.
+proc clock_groups {target} {
+  set groups {}
+  foreach gate [instances_of sg13g2_slgcp_1] {
+    set sinks [sinks_below [[$gate findITerm GCLK] getNet]]
+    if {[llength $sinks] == 0 || [clock_source [$gate findITerm CLK]] ne {clk 0}} {
+      continue
+    }
+    set pin [get_pins [$gate getName]/CLK]
+    lappend groups [list [list [$gate findITerm CLK]] $pin [expr {[mean_arrival $sinks] - $target}]]
+  }
+  foreach sram [instances_of $::sram_master] {
+    set iterms {}
+    foreach iterm [[[$sram findITerm A_CLK] getNet] getITerms] {
+      if {[$iterm getInst] eq $sram} {
+        lappend iterms $iterm
+      }
+    }
+    set pin [get_pins [$sram getName]/A_CLK]
+    lappend groups [list $iterms $pin [expr {[get_property $pin arrival_max_rise] - $target + $::sram_clock_lead}]]
+  }
+  return $groups
+}
+
+# Balance the clk tree. A clock gate's own subtree makes its registers late,
+# so each gate whose registers lag the ungated ones moves up the tree by that
+# lag. Each SRAM clock pin moves to lead the registers by sram_clock_lead,
+# which buys its data inputs hold time. Each round measures again.
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  set tree [tree_nets]
+  set target [free_median $tree]
+  puts [format "Round %d: ungated registers at %.3f ns" $round $target]
+  set moved 0
+  foreach group [clock_groups $target] {
+    lassign $group iterms pin gap
+    if {abs($gap) > $clock_balance_tolerance} {
+      set wanted [expr {[get_property $pin arrival_max_rise] - $gap}]
+      incr moved [move_to_tree $iterms $wanted $tree]
+    }
+  }
+  puts "Round $round: moved $moved clock pins"
+  estimate_parasitics -placement
+}
+
+# Delay the groups that no tap could make late enough, by buffers in series
+# beside their pins
+set target [free_median [tree_nets]]
+set delays 0
+foreach group [clock_groups $target] {
+  lassign $group iterms pin gap
+  set count [expr {min($clock_delay_limit, int(round(-$gap / $clock_delay_step)))}]
+  if {$gap >= -$clock_balance_tolerance || $count < 1} {
+    continue
+  }
+  lassign [[[lindex $iterms 0] getBBox] ll] x y
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -location [list [microns $x] [microns $y]] \
+      -buffer_name clock_delay_$delays -net_name clock_delay_net_$delays
+    incr delays
+  }
+  puts [format "  %s early by %.3f ns, %d delay buffers" [[[lindex $iterms 0] getInst] getName] [expr {-$gap}] $count]
+}
+puts "Inserted $delays clock delay buffers"
+estimate_parasitics -placement

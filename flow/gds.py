@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+# Fieldfare stream-out
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+import klayout.db as db
+
+PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+KLAYOUT_TECH = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout")
+LEFS = ["sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef",
+        "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"]
+GDS = ["sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds", "RM_IHPSG13_1P_512x64_c2_bm_bist.gds"]
+
+# The SRAM's layout has empty placeholder cells
+EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|"
+                           r"LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
+
+# Fill layers: GDS layer, fill datatype, square side, pitch, clearance to
+# drawn shapes of the layer, all in um. The front-end fill keeps clear of
+# every cell outline instead.
+METAL_FILL = {
+    "Metal1": (8, 22, 4.0, 5.2, 1.0),
+    "Metal2": (10, 22, 4.0, 5.2, 1.0),
+    "Metal3": (30, 22, 4.0, 5.2, 1.0),
+    "Metal4": (50, 22, 4.0, 5.2, 1.0),
+    "Metal5": (67, 22, 4.0, 5.2, 1.0),
+    "TopMetal1": (126, 22, 8.0, 12.0, 3.0),
+    "TopMetal2": (134, 22, 8.0, 12.0, 3.0),
+}
+ACTIV = (1, 0)
+ACTIV_FILL = (1, 22, 3.4, 5.0)
+GATPOLY = (5, 0)
+GATPOLY_FILL = (5, 22, 5.0, 1.4)
+CELL_CLEARANCE = 1.1
+SEALRING_CLEARANCE = 80.0
+DENSITY_LAYERS = {"Activ": [(1, 0), (1, 22)], "GatPoly": [(5, 0), (5, 22)]}
+DENSITY_LAYERS.update({name: [(spec[0], 0), (spec[0], 22)] for name, spec in METAL_FILL.items()})
+
+
+def step(message):
+    print(f"[{time.strftime('%H:%M:%S')}] {message}", flush=True)
+
+
+def write_technology(build):
+    """Copy the platform's layer properties under build, with the LEF files and map by full path."""
+    with open(os.path.join(PLATFORM, "sg13g2.lyt")) as handle:
+        text = handle.read()
+    lefs = "".join(f"<lef-files>{os.path.join(PLATFORM, 'lef', name)}</lef-files>" for name in LEFS)
+    text = text.replace("<lef-files></lef-files>", lefs)
+    text = text.replace("<map-file>sg13g2.map</map-file>", f"<map-file>{os.path.join(PLATFORM, 'sg13g2.map')}</map-file>")
+    if lefs not in text:
+        sys.exit("the platform's .lyt has no empty lef-files entry to fill in")
+    path = os.path.join(build, "klayout.lyt")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+def merge(build, top, technology_file):
+    """Read the DEF and put the kit's cell layouts in place of their abstracts."""
+    technology = db.Technology()
+    technology.load(technology_file)
+    layout = db.Layout()
+    layout.read(os.path.join(build, "6_final.def"), technology.load_layout_options)
+    top_index = layout.cell(top).cell_index()
+    for cell in layout.each_cell():
+        if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for name in GDS:
+        layout.read(os.path.join(PLATFORM, "gds", name))
+
+    merged = db.Layout()
+    merged.dbu = layout.dbu
+    merged.create_cell(top).copy_tree(layout.cell(top))
+    empty = [cell.name for cell in merged.each_cell() if cell.is_empty() and not EMPTY_ALLOWED.match(cell.name)]
+    if empty:
+        sys.exit(f"cells without a layout: {', '.join(empty[:10])}")
+    vias = sum(1 for cell in merged.each_cell() if cell.name.startswith("VIA_"))
+    if vias == 0:
+        sys.exit("the DEF was read without its vias")
+    step(f"merged {merged.cells()} cells, {vias} via cells")
+    return merged
+
+
+def add_sealring(layout, top, build):
+    """Draw the seal ring on the die outline with the kit's own script, and place it in the top cell."""
+    die = top.bbox()
+    output = os.path.join(build, "sealring.gds")
+    environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=KLAYOUT_TECH)
+    subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(KLAYOUT_TECH, "tech", "scripts", "sealring.py"),
+                    "-rd", f"width={die.width() * layout.dbu}", "-rd", f"height={die.height() * layout.dbu}",
+                    "-rd", f"output={output}"], check=True, env=environment)
+    ring = db.Layout()
+    ring.read(output)
+    ring_top = ring.top_cell()
+    target = layout.create_cell("sealring")
+    target.copy_tree(ring_top)
+    top.insert(db.CellInstArray(target.cell_index(), db.Trans(die.left, die.bottom)))
+    step(f"seal ring {ring_top.bbox().to_dtype(ring.dbu)}")
+
+
+def fill_cell(layout, name, layer, datatype, width, height):
+    cell = layout.create_cell(name)
+    cell.shapes(layout.layer(layer, datatype)).insert(db.DBox(0, 0, width, height))
+    return cell
+
+
+def placed_boxes(top):
+    """Outlines of every placed cell, macro and pad, from the top cell's instances."""
+    region = db.Region()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("VIA_") or instance.cell.name == "sealring":
+            continue
+        region.insert(instance.bbox())
+    return region.merged()
+
+
+def macro_boxes(top, pattern):
+    region = db.Region()
+    for instance in top.each_inst():
+        if re.match(pattern, instance.cell.name):
+            region.insert(instance.bbox())
+    return region.merged()
+
+
+def routing_shapes(layout, top, number, datatype):
+    """Shapes of a layer in the top cell and its vias, without the cells, macros and pads, which are
+    kept out whole."""
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        return db.Region()
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_all_cells()
+    shapes.select_cells(top.name)
+    shapes.select_cells("VIA_*")
+    return db.Region(shapes)
+
+
+def fill(layout, top):
+    """Fill the metals clear of their shapes, and Activ and GatPoly clear of every cell."""
+    um = 1 / layout.dbu
+    inner = db.Region(top.bbox()).sized(-int(SEALRING_CLEARANCE * um))
+    pads = macro_boxes(top, r"sg13g2_(IOPad|Corner|Filler)|bondpad")
+    srams = macro_boxes(top, r"RM_IHPSG13")
+    cells = placed_boxes(top)
+    standard = cells - pads - srams
+
+    for name, (number, datatype, side, pitch, clearance) in METAL_FILL.items():
+        started = time.time()
+        grow = int(clearance * um)
+        keep_out = (routing_shapes(layout, top, number, 0) + routing_shapes(layout, top, number, 2)).sized(grow)
+        keep_out += pads.sized(grow)
+        if name == "Metal1":
+            keep_out += standard.sized(grow)
+        if not name.startswith("TopMetal"):
+            keep_out += srams.sized(grow)
+        free = inner - keep_out
+        pattern = fill_cell(layout, f"fill_{name}", number, datatype, side, side)
+        box = db.Box(0, 0, int(side * um), int(side * um))
+        step_vector = int(pitch * um)
+        top.fill_region(free, pattern.cell_index(), box, db.Vector(step_vector, 0), db.Vector(0, step_vector),
+                        db.Point(0, 0), None, db.Vector(), None, box)
+        step(f"{name} filled in {time.time() - started:.0f} s")
+
+    # Activ squares in rows, with a GatPoly bar in the gap above each row
+    started = time.time()
+    number, datatype, side, pitch = ACTIV_FILL
+    free = inner - cells.sized(int(CELL_CLEARANCE * um)) - pads
+    row_pitch = side + 2 * CELL_CLEARANCE + GATPOLY_FILL[3]
+    pattern = layout.create_cell("fill_Activ")
+    pattern.shapes(layout.layer(number, datatype)).insert(db.DBox(0, 0, side, side))
+    poly_number, poly_datatype, poly_width, poly_height = GATPOLY_FILL
+    pattern.shapes(layout.layer(poly_number, poly_datatype)).insert(
+        db.DBox(0, side + CELL_CLEARANCE, poly_width, side + CELL_CLEARANCE + poly_height))
+    box = db.DBox(0, 0, max(pitch, poly_width + 1.0), row_pitch).to_itype(layout.dbu)
+    top.fill_region(free, pattern.cell_index(), box, db.Vector(box.width(), 0), db.Vector(0, box.height()),
+                    db.Point(0, 0), None, db.Vector(), None, box)
+    step(f"Activ and GatPoly filled in {time.time() - started:.0f} s")
+
+
+def densities(layout, top):
+    """Share of the die that each fill layer covers, counted cell by cell: each cell's own merged
+    area times its placements, plus the top cell's shapes. Overlaps between the two count twice, so
+    the figure is an estimate and the kit's density deck has the last word."""
+    die = top.bbox().area()
+    found = {}
+    for name, layers in DENSITY_LAYERS.items():
+        indexes = [layout.find_layer(number, datatype) for number, datatype in layers]
+        indexes = [index for index in indexes if index is not None]
+        own = {}
+        area = 0
+        for instance in top.each_inst():
+            cell = instance.cell
+            if cell.cell_index() not in own:
+                region = db.Region()
+                for index in indexes:
+                    region += db.Region(cell.begin_shapes_rec(index))
+                own[cell.cell_index()] = region.merged().area()
+            area += own[cell.cell_index()] * instance.size()
+        region = db.Region()
+        for index in indexes:
+            region += db.Region(top.shapes(index))
+        found[name] = (area + region.merged().area()) / die
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Stream the final database to GDS with seal ring and fill")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--no-fill", action="store_true")
+    arguments = parser.parse_args()
+
+    step("writing the layer properties under the build folder")
+    technology_file = write_technology(arguments.build)
+    step("merging the DEF with the cell layouts")
+    layout = merge(arguments.build, arguments.top, technology_file)
+    top = layout.cell(arguments.top)
+    step("adding the seal ring")
+    add_sealring(layout, top, arguments.build)
+    if not arguments.no_fill:
+        step("filling")
+        fill(layout, top)
+    for name, density in densities(layout, top).items():
+        step(f"density {name} about {100 * density:.1f}%")
+    output = os.path.join(arguments.build, "6_final.gds")
+    layout.write(output)
+    step(f"wrote {output}")
+
+
+if __name__ == "__main__":
+    main()

@@ -19,13 +19,16 @@ the top and bottom, the ROI strip above the centre band and the pad ring.
 
 ## Status
 
-Figures below come from the runs named in the last column, on the RTL of
-commit c1b9d2f (flow runs) and of the commit that adds this file (bench).
-The design is placed, not routed, and is not signed off.
+Figures below come from the runs named in the last column: the flow runs
+on the RTL of commit c1b9d2f, which a clean checkout of commit 926172b
+reproduced, and the bench and mutant runs on commit 601914b. The design is
+placed, not routed, and is not signed off.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
 | Mean cycles per unpruned pass | at most 1,056 | 1,030 | bench `+test=workload` |
+| Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass | `make bench` |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 20 of 30 / 18 of 20 | `signoff run --only mutants` |
 | Pruned search equals unpruned and the model | equal | equal, 14 model cases | bench `+test=pruned`, `model/test_ncc_model.py` |
 | Instances after scan insertion | about 32,000 | 72,650 standard cells (84,655 placed) | runs/r09_placement.rst |
 | Lane count | 12 to 20 | 16 | specification, section Floorplan |
@@ -47,8 +50,9 @@ Open:
   at 16.
 - Scan chains are not stitched, and there is no clock tree, routing, GDS or
   full sign-off run yet.
-- The bench's runs take about 90 s together, over the 40 s that keeps
-  gate-level simulation and mutants short.
+- Mutants: the bench catches 20 of 30 mutants drawn over all modules,
+  under the 26 required, and 18 of 20 in control logic. The survivors are
+  listed in `signoff/pending`.
 
 ## Using it
 
