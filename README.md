@@ -22,7 +22,7 @@ the top and bottom, the ROI strip above the centre band and the pad ring.
 Figures below come from the runs named in the last column: the flow runs
 on the RTL of commit c1b9d2f, which a clean checkout of commit 926172b
 reproduced, and the bench and mutant runs on commit 601914b. The design is
-placed, not routed, and is not signed off.
+placed and globally routed, not detail-routed, and is not signed off.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,7 +36,11 @@ placed, not routed, and is not signed off.
 | Core utilization | 53% | 52.3% floorplan, 54.1% placed | runs/r09_placement.rst |
 | Core and die | derived | 2,298 um and 3,024 um square | runs/r09_placement.rst |
 | Memory self-test | within 10,000 cycles | 5,131 cycles (RTL) | tests/unit/periph_run.sh |
-| Clock insertion, skew, hold cells, routing, IR drop, DRC, LVS | see requirements | not measured yet | |
+| Scan chains | 8, within 2% | 8 of 1,321 to 1,322 flops (0.08%) | runs/b02_first_pass_global_route.rst |
+| clk insertion and skew | at most 3.5 ns and 0.6 ns | 3.04 ns and 1.19 ns at global route | runs/b02_first_pass_global_route.rst |
+| Hold cells | under 8% of cell area | 1.7% | runs/b02_first_pass_global_route.rst |
+| Global-route overflow, setup | none, closed | 0, WNS -0.037 ns | runs/b02_first_pass_global_route.rst |
+| Detailed routing, IR drop, DRC, LVS, sign-off | see requirements | not run yet | |
 
 Closed: the specification, the reference model and its cases, the RTL of
 every unit at full size, the top-level bench (all runs pass), the
@@ -48,8 +52,9 @@ Open:
 - The instance count is more than twice the requirements' estimate of
   32,000. The specification's Floorplan section explains why LANES stays
   at 16.
-- Scan chains are not stitched, and there is no clock tree, routing, GDS or
-  full sign-off run yet.
+- The first back-end pass reached global routing. Detailed routing, fill,
+  seal ring, GDS and the full sign-off run are not done, and the clk skew
+  is over its target.
 - Mutants: the bench catches 20 of 30 mutants drawn over all modules,
   under the 26 required, and 18 of 20 in control logic. The survivors are
   listed in `signoff/pending`.
