@@ -20,7 +20,7 @@ SCALES = (1.0, 0.8)
 BACKGROUND = 128
 
 
-# Image helpers
+# Image generation
 
 def blur(image, sigma):
     radius = int(3 * sigma) + 1

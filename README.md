@@ -74,7 +74,9 @@ OpenROAD platform files at `$FLOW_HOME/platforms/ihp-sg13g2`.
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets. |
 | `make cases` | Regenerates `tests/cases` from the reference model. |
 
-`build/` holds every result and can be deleted; make rebuilds each stage
+`make ci` takes about 33 minutes from a clean checkout on 15 cores (the
+flow through placement 29 minutes, with the bench and mutants beside it),
+over the 20 minutes aimed at. `build/` holds every result and can be deleted; make rebuilds each stage
 when the content of its inputs changes.
 
 ## Layout of the repository
