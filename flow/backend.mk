@@ -15,7 +15,7 @@ ROUTE_DB := $(BUILD)/5_2_route.odb
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_GDS := $(BUILD)/6_final.gds
 
-.PHONY: scan-stitch cts global-route route final gds
+.PHONY: scan-stitch cts global-route route final gds routed-image check-backend check-backend-selftest signoff
 
 scan-stitch: $(STITCH_DB)
 cts: $(HOLD_DB)
@@ -41,7 +41,7 @@ $(STITCH_DB): $(BUILD)/4_1_scan.sha
 	$(call run_stage,4_1_scan,$(OPENROAD) flow/scan_stitch.tcl)
 
 $(BUILD)/4_2_cts.sha: $(STITCH_DB) FORCE
-	$(call stamp,$(STITCH_DB) flow/cts.tcl $(BACKEND_TCL) $(SDC))
+	$(call stamp,$(STITCH_DB) flow/cts.tcl flow/clock_balance.tcl $(BACKEND_TCL) $(SDC))
 
 $(CTS_DB): $(BUILD)/4_2_cts.sha
 	$(call run_stage,4_2_cts,$(OPENROAD) flow/cts.tcl)
@@ -64,17 +64,18 @@ $(BUILD)/5_1_grt.sha: $(SPARES_DB) $(SRAM_FAST_LIB) FORCE
 $(GRT_DB): $(BUILD)/5_1_grt.sha
 	$(call run_stage,5_1_grt,$(OPENROAD) flow/global_route.tcl)
 
-$(BUILD)/5_2_route.sha: $(GRT_DB) FORCE
-	$(call stamp,$(GRT_DB) flow/route.tcl $(BACKEND_TCL))
+$(BUILD)/5_2_route.sha: $(GRT_DB) $(SRAM_FAST_LIB) FORCE
+	$(call stamp,$(GRT_DB) $(SRAM_FAST_LIB) flow/route.tcl $(BACKEND_TCL) $(SDC))
 
 $(ROUTE_DB): $(BUILD)/5_2_route.sha
 	$(call run_stage,5_2_route,$(OPENROAD) flow/route.tcl)
 
 $(BUILD)/6_final.sha: $(ROUTE_DB) $(SRAM_FAST_LIB) FORCE
-	$(call stamp,$(ROUTE_DB) $(SRAM_FAST_LIB) flow/finish.tcl $(BACKEND_TCL) $(SDC))
+	$(call stamp,$(ROUTE_DB) $(SRAM_FAST_LIB) flow/finish.tcl flow/final_report.tcl $(BACKEND_TCL) $(SDC))
 
 $(FINAL_DB): $(BUILD)/6_final.sha
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
+	$(call run_stage,6_report,$(OPENROAD) flow/final_report.tcl)
 
 # Stream out with the seal ring and metal fill
 $(BUILD)/gds.sha: $(FINAL_DB) FORCE
@@ -82,3 +83,24 @@ $(BUILD)/gds.sha: $(FINAL_DB) FORCE
 
 $(FINAL_GDS): $(BUILD)/gds.sha
 	$(call run_stage,6_gds,$(PYTHON_EXE) flow/gds.py --build $(BUILD) --top $(DESIGN_TOP))
+
+# Picture of the routed design
+routed-image: $(FINAL_DB)
+	$(OPENROAD) flow/routed_image.tcl > $(LOGS)/routed_image.log 2>&1
+	@ls -l $(REPORTS)/routed.png
+
+# The project's own checks of the chains, the clock tree and the hold cells
+# on the final database, and each one's run on a broken copy
+check-backend: $(FINAL_DB)
+	python3 scripts/check_chains.py --db $(FINAL_DB)
+	python3 scripts/check_clock.py --db $(FINAL_DB)
+	python3 scripts/check_hold_cells.py --db $(FINAL_DB)
+
+check-backend-selftest: $(FINAL_DB)
+	python3 scripts/check_chains.py --db $(FINAL_DB) --selftest
+	python3 scripts/check_clock.py --db $(FINAL_DB) --selftest
+	python3 scripts/check_hold_cells.py --db $(FINAL_DB) --selftest
+
+# The whole chip to GDS, then the sign-off command and the project's checks
+signoff: $(FINAL_GDS)
+	bash scripts/signoff.sh

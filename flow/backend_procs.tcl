@@ -55,10 +55,11 @@ proc sta_cells {names} {
 }
 
 # Read every timed mode at the slow corner, and with fast set, every mode of
-# hold repair at both corners. Every mode's constraints are read before the
-# first scene is defined, because a scene defined between two read_sdc calls
-# binds to the next mode read.
-proc read_scenes {fast} {
+# hold repair at both corners, with parasitics from a SPEF file if given.
+# Every mode's constraints are read before the first scene is defined,
+# because a scene defined between two read_sdc calls binds to the next mode
+# read.
+proc read_scenes {fast {spef ""}} {
   if {$fast} {
     foreach lib $::fast_libs {
       read_liberty $lib
@@ -70,10 +71,15 @@ proc read_scenes {fast} {
   foreach mode $modes {
     read_sdc -mode $mode constraints/$mode.sdc
   }
+  set parasitics {}
+  if {$spef ne ""} {
+    read_spef -name extracted $spef
+    set parasitics [list -spef extracted]
+  }
   foreach mode $modes {
-    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs {*}$parasitics
     if {$fast} {
-      define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+      define_scene ${mode}_fast -mode $mode -liberty $::fast_libs {*}$parasitics
     }
   }
 }

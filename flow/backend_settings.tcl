@@ -43,6 +43,7 @@ set clock_delay_limit 3
 # Hold repair, at both corners in every mode
 set hold_modes {func shift capture bist}
 set hold_margin 0.05
+set route_hold_margin 0.1
 set hold_buffer_percent 8
 
 # Spare cells, one group in each square of spare_pitch microns of free core

@@ -17,9 +17,9 @@ save_checkpoint 6_final.odb
 write_def $out_dir/6_final.def
 write_verilog -remove_cells [list {*}$filler_cells] $out_dir/6_final.v
 
-# Time every mode at both corners on extracted parasitics
-set clock_tree_built 1
-read_scenes 1
+# Extract the routed wires for the final timing report, which reads the
+# SPEF in a session of its own because the extractor closes the file only
+# at exit
 define_process_corner -ext_model_index 0 $platform_dir/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_report final.txt [concat [timing_lines] [clock_lines] [cell_lines]]
+write_spef $out_dir/6_final.spef

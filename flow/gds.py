@@ -20,18 +20,23 @@ GDS = ["sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds", "RM_IHPSG13_1
 EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|"
                            r"LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
 
-# Fill layers: GDS layer, fill datatype, square side, pitch, clearance to
-# drawn shapes of the layer, all in um. The front-end fill keeps clear of
-# every cell outline instead.
+# Metal fill: GDS layer, fill datatype, side and pitch of the squares, the
+# routing direction, and the clearance to drawn shapes of the layer, in um.
+# Narrow strips along the routing direction then fill the gaps between
+# wires that the squares leave. The front-end fill keeps clear of every cell
+# outline instead.
 METAL_FILL = {
-    "Metal1": (8, 22, 4.0, 5.2, 1.0),
-    "Metal2": (10, 22, 4.0, 5.2, 1.0),
-    "Metal3": (30, 22, 4.0, 5.2, 1.0),
-    "Metal4": (50, 22, 4.0, 5.2, 1.0),
-    "Metal5": (67, 22, 4.0, 5.2, 1.0),
-    "TopMetal1": (126, 22, 8.0, 12.0, 3.0),
-    "TopMetal2": (134, 22, 8.0, 12.0, 3.0),
+    "Metal1": (8, 22, (1.6, 2.2), "horizontal", 0.45),
+    "Metal2": (10, 22, (1.6, 2.2), "vertical", 0.45),
+    "Metal3": (30, 22, (1.6, 2.2), "horizontal", 0.45),
+    "Metal4": (50, 22, (1.6, 2.2), "vertical", 0.45),
+    "Metal5": (67, 22, (1.6, 2.2), "horizontal", 0.45),
+    "TopMetal1": (126, 22, (8.0, 12.0), "vertical", 3.0),
+    "TopMetal2": (134, 22, (8.0, 12.0), "horizontal", 3.0),
 }
+STRIP = {"width": 0.5, "length": 2.5, "space": 0.5}
+TOP_STRIP = {"width": 5.0, "length": 10.0, "space": 3.0}
+
 ACTIV = (1, 0)
 ACTIV_FILL = (1, 22, 3.4, 5.0)
 GATPOLY = (5, 0)
@@ -128,16 +133,16 @@ def macro_boxes(top, pattern):
     return region.merged()
 
 
-def routing_shapes(layout, top, number, datatype):
-    """Shapes of a layer in the top cell and its vias, without the cells, macros and pads, which are
-    kept out whole."""
+def drawn_shapes(layout, top, number, datatype):
+    """Shapes of a layer in the top cell, its vias and the I/O cells. Standard cells and SRAMs are kept
+    out whole instead. The I/O cells draw almost no Metal2, so their own shapes set the fill there."""
     index = layout.find_layer(number, datatype)
     if index is None:
         return db.Region()
     shapes = top.begin_shapes_rec(index)
     shapes.unselect_all_cells()
-    shapes.select_cells(top.name)
-    shapes.select_cells("VIA_*")
+    for pattern in (top.name, "VIA_*", "sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*"):
+        shapes.select_cells(pattern)
     return db.Region(shapes)
 
 
@@ -146,25 +151,38 @@ def fill(layout, top):
     um = 1 / layout.dbu
     inner = db.Region(top.bbox()).sized(-int(SEALRING_CLEARANCE * um))
     pads = macro_boxes(top, r"sg13g2_(IOPad|Corner|Filler)|bondpad")
+    bondpads = macro_boxes(top, r"bondpad")
     srams = macro_boxes(top, r"RM_IHPSG13")
     cells = placed_boxes(top)
     standard = cells - pads - srams
 
-    for name, (number, datatype, side, pitch, clearance) in METAL_FILL.items():
+    for name, (number, datatype, (side, pitch), direction, clearance) in METAL_FILL.items():
         started = time.time()
         grow = int(clearance * um)
-        keep_out = (routing_shapes(layout, top, number, 0) + routing_shapes(layout, top, number, 2)).sized(grow)
-        keep_out += pads.sized(grow)
+        keep_out = (drawn_shapes(layout, top, number, 0) + drawn_shapes(layout, top, number, 2)).sized(grow)
+        keep_out += bondpads.sized(grow)
         if name == "Metal1":
             keep_out += standard.sized(grow)
         if not name.startswith("TopMetal"):
             keep_out += srams.sized(grow)
         free = inner - keep_out
-        pattern = fill_cell(layout, f"fill_{name}", number, datatype, side, side)
-        box = db.Box(0, 0, int(side * um), int(side * um))
-        step_vector = int(pitch * um)
-        top.fill_region(free, pattern.cell_index(), box, db.Vector(step_vector, 0), db.Vector(0, step_vector),
-                        db.Point(0, 0), None, db.Vector(), None, box)
+
+        # Squares first, then strips in what they leave
+        strip = TOP_STRIP if name.startswith("TopMetal") else STRIP
+        across = strip["width"] + strip["space"]
+        along = strip["length"] + strip["space"]
+        if direction == "vertical":
+            strip_size, strip_steps = (strip["width"], strip["length"]), (across, along)
+        else:
+            strip_size, strip_steps = (strip["length"], strip["width"]), (along, across)
+        passes = (("square", (side, side), (pitch, pitch), pitch - side), ("strip", strip_size, strip_steps, strip["space"]))
+        for kind, (width, height), (step_x, step_y), space in passes:
+            pattern = fill_cell(layout, f"fill_{name}_{kind}", number, datatype, width, height)
+            box = db.DBox(0, 0, width, height).to_itype(layout.dbu)
+            left = db.Region()
+            top.fill_region(free, pattern.cell_index(), box, db.Vector(int(step_x * um), 0), db.Vector(0, int(step_y * um)),
+                            None, left, db.Vector(int(space * um), int(space * um)), None, box)
+            free = left
         step(f"{name} filled in {time.time() - started:.0f} s")
 
     # Activ squares in rows, with a GatPoly bar in the gap above each row

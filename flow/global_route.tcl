@@ -12,6 +12,46 @@ read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# The SRAM abstract has no antenna values, so check_antennas cannot see the
+# gates behind its inputs, nor the wires that only its outputs drive. Put a
+# diode beside each SRAM input and beside each gate that an SRAM output
+# drives, ahead of routing and repair, which then count it as a load.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+proc add_diode {iterm} {
+  set diode [odb::dbInst_create [block] $::diode_master "sram_diode_$::diodes"]
+  lassign [[$iterm getBBox] ll] x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm getNet]
+  incr ::diodes
+}
+foreach sram [instances_of $sram_master] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set source [driver $net]
+      if {$source ne "NULL" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+        continue
+      }
+      add_diode $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$sram getMaster]} {
+          add_diode $load
+        }
+      }
+    }
+  }
+}
+puts "Added $diodes diodes at the SRAM pins"
+detailed_placement
+check_placement -verbose
+global_connect
+
 # Route Metal2 to Metal5, with the lower layers held back for pin access
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {
@@ -41,7 +81,7 @@ global_connect
 
 estimate_parasitics -global_routing
 write_report global_route.txt [concat \
-  [list "overflow $overflow"] \
+  [list "overflow $overflow" "diodes at the SRAM pins $diodes"] \
   {"after global routing"} $routed \
   {"after repair"} [timing_lines] [clock_lines] [cell_lines]]
 

@@ -20,51 +20,14 @@ foreach {layer adjustment} $route_adjustments {
 estimate_parasitics -global_routing
 set before [timing_lines]
 
-# Repair hold in every mode at both corners on the routed lengths
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Repair slew and capacitance, then setup in every mode, which the global
+# routing stage timed in func alone, and then hold at both corners, on the
+# routed lengths
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
-
-# The SRAM abstract has no antenna values, so check_antennas cannot see the
-# gates behind its inputs. Protect each input, and each gate that an SRAM
-# output drives, with a diode of its own beside the pin. This comes after the
-# last repair, which would count the diodes as fanout.
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
-proc add_diode {iterm} {
-  set diode [odb::dbInst_create [block] $::diode_master "sram_diode_$::diodes"]
-  lassign [[$iterm getBBox] ll] x y
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect [$iterm getNet]
-  incr ::diodes
-}
-global_route -start_incremental
-foreach sram [instances_of $sram_master] {
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set source [driver $net]
-      if {$source ne "NULL" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
-        continue
-      }
-      add_diode $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$sram getMaster]} {
-          add_diode $load
-        }
-      }
-    }
-  }
-}
-puts "Added $diodes diodes at the SRAM pins"
-detailed_placement
-global_connect
 global_route -end_incremental
 
 # Repair antennas on the global routes
@@ -99,8 +62,8 @@ if {[file exists $report_dir/route_drc.rpt]} {
 }
 write_report route.txt [concat \
   {"before hold repair, global routes"} $before \
-  {"after hold repair and diodes, global routes"} $repaired \
-  [list "diodes at the SRAM pins $diodes" "router markers $markers" "antenna rounds $rounds" \
+  {"after setup and hold repair, global routes"} $repaired \
+  [list "router markers $markers" "antenna rounds $rounds" \
     "antenna violations [check_antennas]"] [cell_lines]]
 
 save_checkpoint 5_2_route.odb

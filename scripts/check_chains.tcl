@@ -28,7 +28,23 @@ proc is_scan_flop {inst} {
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
-# Scan loads of a net, through buffers and inverters: flop scan inputs,
+# The scan_out port that a net drives through its pad, if any
+proc scan_port {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach load [$net getITerms] {
+    if {[[[$load getInst] getMaster] getName] eq "sg13g2_IOPadOut16mA"} {
+      set port [[[$load getInst] findITerm pad] getNet]
+      if {$port ne "NULL" && [string match {scan_out*} [$port getName]]} {
+        return [$port getName]
+      }
+    }
+  }
+  return ""
+}
+
+# Scan loads of a net, through buffers, delay cells and inverters: flop scan inputs,
 # lockup latch inputs, and scan_out pads through their test_mode gates
 proc scan_loads {net} {
   set found {}
@@ -48,18 +64,11 @@ proc scan_loads {net} {
         lappend found [list flop $inst]
       } elseif {$master eq $::lockup_cell && $pin eq "D"} {
         lappend found [list lockup $inst]
-      } elseif {$master eq $::scan_out_gate} {
-        set out [[$inst findITerm X] getNet]
-        if {$out ne "NULL"} {
-          foreach load [$out getITerms] {
-            if {[[[$load getInst] getMaster] getName] eq "sg13g2_IOPadOut16mA"} {
-              lappend found [list out [[[[$load getInst] findITerm pad] getNet] getName]]
-            }
-          }
-        }
-      } elseif {$master eq "sg13g2_IOPadOut16mA"} {
+      } elseif {$master eq $::scan_out_gate && [scan_port [[$inst findITerm X] getNet]] ne ""} {
+        lappend found [list out [scan_port [[$inst findITerm X] getNet]]]
+      } elseif {$master eq "sg13g2_IOPadOut16mA" && [string match {scan_out*} [[[$inst findITerm pad] getNet] getName]]} {
         lappend found [list out [[[$inst findITerm pad] getNet] getName]]
-      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} {
         set output [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
         if {$output ne "NULL"} {
           lappend nets $output

@@ -20,6 +20,7 @@ def facts(database, settings, broken=None):
     with tempfile.TemporaryDirectory() as folder:
         output = os.path.join(folder, "hold.json")
         environment = dict(os.environ, CHECK_DB=database, CHECK_SETTINGS=settings, CHECK_JSON=output)
+        environment.setdefault("OUT_DIR", os.path.dirname(database))
         if broken:
             environment["CHECK_BREAK"] = broken
         result = subprocess.run(["openroad", "-exit", "-no_init", os.path.join(ROOT, "scripts/check_hold_cells.tcl")],

@@ -12,7 +12,7 @@ if {[info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK) eq "delays"} {
   set area 0.0
   foreach inst [$block getInsts] {
     set cell [$inst getMaster]
-    if {[$cell isCore]} {
+    if {[$cell isCore] && ![regexp {^sg13g2_(fill|decap|antenna)} [$cell getName]]} {
       set area [expr {$area + [$cell getWidth] * [$cell getHeight] / $scale / $scale}]
     }
   }
