@@ -82,9 +82,9 @@
     "plusargs": [
       "+test=workload +case=workload +preload=workload/1",
       "+test=pruned +case=pruned_on,pruned_off +preload=pruned_on",
-      "+test=refine +case=r2+P,r3_y32@16,c5_both,saturate +preload=r2,r3_y32@16,c5_both,saturate",
+      "+test=refine +case=pruned_late:4,pruned_late,r2+P,r3_y32@16,c5_both,saturate +preload=pruned_late,r2,r3_y32@16,c5_both,saturate",
       "+test=results +case=results@16,r3_x32@16:12,flat:11+P +preload=results@16,flat",
-      "+test=buffers +case=r3_angle15@16",
+      "+test=buffers +case=r3_angle15@16 +preload=r3_angle15@16~30",
       "+test=reset +case=c5_both +preload=c5_both",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_tmpl3 +fault_addr=123 +fault_bit=7 +fault_stuck=1 +sram_fault2=u_roi0 +fault_addr2=400 +fault_bit2=63 +fault_stuck2=0",

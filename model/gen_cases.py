@@ -196,6 +196,23 @@ def pruned_near():
     return [case]
 
 
+def pruned_late():
+    roi = texture(1919)
+    plant(roi, chip_part(5 * STEP_DEGREES, SCALES[0], -0.3, -7.1), 20, 5)
+    noise = np.random.default_rng(1920).normal(scale=6.0, size=roi.shape)
+    roi = roi + noise
+
+    # End the rows and templates at the best, so that it sits in lane 12 of the last pass, as the third
+    # template of its group, the first one that can be pruned
+    templates = {t: template_of(chip_part(t * STEP_DEGREES, SCALES[0], 0.0, -7.0), 20)
+                 for t in range(3, 6)}
+    case = Case("pruned_late", roi, templates, model.Range(8, 23, 5, 5, 3, 5), True)
+    best = case.result.best
+    require(case, (best.x, best.y, best.template) == (20, 5, 5) and best.q < model.Q_MAX
+            and len(case.result.pruned) > 0, "the best in lane 12 of the last pass, with pruning in that pass")
+    return [case]
+
+
 def review_r2():
     roi = texture(404, sigma=2.0)
     part = chip_part(15 * STEP_DEGREES, SCALES[1], -0.3, 0.2)
@@ -315,7 +332,7 @@ def results():
     return [case]
 
 
-BUILDERS = (workload, pruned, pruned_near, review_r2, review_r3, review_case5, flat, saturate,
+BUILDERS = (workload, pruned, pruned_near, pruned_late, review_r2, review_r3, review_case5, flat, saturate,
             results)
 
 

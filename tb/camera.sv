@@ -18,6 +18,7 @@ interface camera (
   int roi_y = 9;
   int width = 80;
   int lines = 75;
+  int start = 8;
   int lead = 6;
   int hblank = 6;
   int vblank = 12;
@@ -69,7 +70,7 @@ interface camera (
       wait (requests != served);
       in_frame = 1'b1;
       clock_on = 1'b1;
-      tick(8);
+      tick(start);
       fval = 1'b1;
       tick(lead);
       for (int y = 0; y < lines; y++) begin
@@ -111,6 +112,7 @@ interface camera (
     roi_y = 9;
     width = 80;
     lines = 75;
+    start = 8;
     lead = 6;
     hblank = 6;
     vblank = 12;

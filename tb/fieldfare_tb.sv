@@ -12,8 +12,10 @@ module fieldfare_tb;
   logic pix_clk = 1'b0;
   logic jtag_tck = 1'b0;
   bit pix_clk_run = 1'b1;
+  bit pix_clk_reset = 1'b1;
   bit tck_run = 1'b1;
   logic rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -22,9 +24,10 @@ module fieldfare_tb;
   always #(clk_period / 2) clk = ~clk;
 
   // Run pix_clk only while the camera sends and jtag_tck only in runs that use the TAP, because
-  // every idle edge costs simulation time
+  // every idle edge costs simulation time. pix_clk also runs during the power-on reset, because a
+  // simulator resets a flop only on an edge, and a random start may already hold the pix_clk reset low.
   always begin
-    wait (pix_clk_run && cam.clock_on);
+    wait ((pix_clk_run && cam.clock_on) || pix_clk_reset);
     #10.0 pix_clk = 1'b1;
     #10.0 pix_clk = 1'b0;
   end
@@ -63,7 +66,7 @@ module fieldfare_tb;
   fieldfare_chip dut (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(8'h00),
     .scan_out(scan_out),
@@ -182,8 +185,9 @@ module fieldfare_tb;
 
   // What the chip holds, so that a run loads each template once
   logic [7:0] chip_tmpl[32768];
-  bit chip_tmpl_loaded[32];
-  bit chip_stats_loaded[32];
+  bit chip_tmpl_loaded[32] = '{default: 1'b0};
+  int chip_tmpl_rows[32] = '{default: 0};
+  bit chip_stats_loaded[32] = '{default: 1'b0};
   logic [43:0] chip_stats[32];
   int match_level = 32768;
 
@@ -196,12 +200,14 @@ module fieldfare_tb;
     $fclose(handle);
   endtask
 
-  // A case is named NAME, with @SHIFT, :LANE, +P and /FROM added as needed. SHIFT moves its templates
-  // up by 16, into the other scale, which only adds 16 to RES_TEMPLATE. LANE starts the rectangle at the
-  // best column minus LANE, so that the best sits in that lane, since a smaller rectangle that still
-  // holds the best gives the same result with fewer passes. +P searches with pruning, which must not
-  // change the result. /FROM preloads only the templates from FROM on.
+  // A case is named NAME, with @SHIFT, :LANE, +P, /FROM and ~ROW added as needed. SHIFT moves its
+  // templates up by 16, into the other scale, which only adds 16 to RES_TEMPLATE. LANE starts the
+  // rectangle at the best column minus LANE, so that the best sits in that lane, since a smaller
+  // rectangle that still holds the best gives the same result with fewer passes. +P searches with
+  // pruning, which must not change the result. /FROM preloads only the templates from FROM on, and
+  // ~ROW only their rows above ROW.
   int preload_from;
+  int preload_rows;
 
   task automatic load_case(input string spec);
     string folder;
@@ -214,14 +220,17 @@ module fieldfare_tb;
     lane = -1;
     prune = 1'b0;
     preload_from = 0;
+    preload_rows = 32;
     for (int i = spec.len() - 1; i > 0; i--) begin
-      if (spec[i] == "@" || spec[i] == ":" || spec[i] == "+" || spec[i] == "/") begin
+      if (spec[i] == "@" || spec[i] == ":" || spec[i] == "+" || spec[i] == "/" || spec[i] == "~") begin
         if (spec[i] == "@") begin
           shift = spec.substr(i + 1, spec.len() - 1).atoi();
         end else if (spec[i] == ":") begin
           lane = spec.substr(i + 1, spec.len() - 1).atoi();
         end else if (spec[i] == "/") begin
           preload_from = spec.substr(i + 1, spec.len() - 1).atoi();
+        end else if (spec[i] == "~") begin
+          preload_rows = spec.substr(i + 1, spec.len() - 1).atoi();
         end else begin
           prune = 1'b1;
         end
@@ -319,7 +328,7 @@ module fieldfare_tb;
     end
   endtask
 
-  // Templates that the SRAM model placed at time 0 (+preload=)
+  // Templates that the SRAM model placed during the power-on reset (+preload=)
   task automatic take_preload();
     string text;
     string names[$];
@@ -332,10 +341,11 @@ module fieldfare_tb;
         if (t < preload_from) begin
           continue;
         end
-        for (int i = 0; i < 1024; i++) begin
+        for (int i = 0; i < preload_rows * 32; i++) begin
           chip_tmpl[t * 1024 + i] = case_tmpl[t * 1024 + i];
         end
         chip_tmpl_loaded[t] = 1'b1;
+        chip_tmpl_rows[t] = preload_rows;
       end
     end
   endtask
@@ -438,16 +448,19 @@ module fieldfare_tb;
     cam.roi_y = y;
   endtask
 
-  // One burst writes TMPL_ADDR and then streams the template through TMPL_DATA
-  task automatic load_template(input int index);
+  // One burst writes TMPL_ADDR and then streams the template from pixel first through TMPL_DATA
+  task automatic load_template(input int index, input int first);
     logic [7:0] data[$];
-    data = {8'h00, 8'(index << 2)};
-    for (int i = 0; i < 1024; i++) begin
+    logic [14:0] pointer;
+    pointer = 15'(index * 1024 + first);
+    data = {pointer[7:0], 8'(pointer[14:8])};
+    for (int i = first; i < 1024; i++) begin
       data.push_back(case_tmpl[index * 1024 + i]);
       chip_tmpl[index * 1024 + i] = case_tmpl[index * 1024 + i];
     end
     spi.write_bytes(REG_TMPL_ADDR, data);
     chip_tmpl_loaded[index] = 1'b1;
+    chip_tmpl_rows[index] = 32;
   endtask
 
   task automatic load_stats(input int index);
@@ -464,13 +477,15 @@ module fieldfare_tb;
     int loaded;
     loaded = 0;
     for (int t = t_first; t <= t_last; t++) begin
-      bit same;
-      same = chip_tmpl_loaded[t];
-      for (int i = 0; i < 1024 && same; i++) begin
-        same = chip_tmpl[t * 1024 + i] == case_tmpl[t * 1024 + i];
+      int first;
+      first = 0;
+      if (chip_tmpl_loaded[t]) begin
+        while (first < chip_tmpl_rows[t] * 32 && chip_tmpl[t * 1024 + first] == case_tmpl[t * 1024 + first]) begin
+          first++;
+        end
       end
-      if (!same) begin
-        load_template(t);
+      if (first < 1024) begin
+        load_template(t, first);
         loaded++;
       end
       if (!chip_stats_loaded[t] || chip_stats[t] != case_stats[t]) begin
@@ -634,20 +649,51 @@ module fieldfare_tb;
   realtime search_start_time;
   realtime search_end_time;
 
-  task automatic search_case(input bit prune, output result_t result);
+  // The frame of the next case can be captured while a search runs, into the other buffer
+  bit frame_ahead = 1'b0;
+  logic [7:0] next_roi[4096];
+
+  task automatic send_frame_ahead(input string spec);
+    string name;
+    name = spec;
+    for (int i = 1; i < spec.len(); i++) begin
+      if (spec[i] inside {"@", ":", "+", "/", "~"}) begin
+        name = spec.substr(0, i - 1);
+        break;
+      end
+    end
+    $readmemh({"tests/cases/", name, "/roi.hex"}, next_roi);
+    foreach (next_roi[i]) begin
+      cam.roi[i] = next_roi[i];
+    end
+    fork
+      cam.send_frame();
+    join_none
+    frame_ahead = 1'b1;
+  endtask
+
+  task automatic search_case(input bit prune, output result_t result, input string next_spec = "");
     int rises;
     int busy_before;
     logic [7:0] status;
     frame_number++;
     result_number++;
     write_reg(REG_CONTROL, CONTROL_CAPTURE_EN | (prune ? CONTROL_PRUNE_EN : 8'h00));
-    cam.send_frame();
+    if (frame_ahead) begin
+      wait (cam.served == cam.requests);
+      frame_ahead = 1'b0;
+    end else begin
+      cam.send_frame();
+    end
     expect_frame_waiting(1'b1, "a frame");
     rises = monitor.ready_rises;
     busy_before = monitor.busy_rises;
     search_start_time = $realtime;
     command(COMMAND_START);
     wait_busy(busy_before, 200, "a start");
+    if (next_spec != "") begin
+      send_frame_ahead(next_spec);
+    end
     wait_ready(rises, search_timeout(case_expect[8]), case_name);
     search_end_time = $realtime;
     cycles(8);
@@ -699,7 +745,7 @@ module fieldfare_tb;
     result_t result;
     for (int i = first; i < case_names.size(); i++) begin
       prepare_case(case_names[i]);
-      search_case(case_config[6][0], result);
+      search_case(case_config[6][0], result, i + 1 < case_names.size() ? case_names[i + 1] : "");
     end
   endtask
 
@@ -737,12 +783,20 @@ module fieldfare_tb;
     have_pruned = 1'b0;
     have_unpruned = 1'b0;
     take_cases(1);
+    cam.compact_shape();
     set_roi_origin(cam.roi_x, cam.roi_y);
     foreach (case_names[i]) begin
       prepare_case(case_names[i]);
       prune = case_config[6][0];
       for (int run = 0; run < (case_names.size() == 1 ? 2 : 1); run++) begin
-        search_case(prune, result);
+        string next;
+        next = "";
+        if (case_names.size() == 1 && run == 0) begin
+          next = case_names[0];
+        end else if (i + 1 < case_names.size()) begin
+          next = case_names[i + 1];
+        end
+        search_case(prune, result, next);
         if (prune) begin
           pruned = result;
           have_pruned = 1'b1;
@@ -766,6 +820,7 @@ module fieldfare_tb;
   // Refinement cases, each as the model gives it
   task automatic test_refine();
     take_cases(1);
+    cam.compact_shape();
     set_roi_origin(cam.roi_x, cam.roi_y);
     check_cases(0);
   endtask
@@ -958,13 +1013,17 @@ module fieldfare_tb;
     result_t point;
     result_t second;
     result_t result;
+    result_t timed;
     logic [7:0] data[$];
     logic [7:0] value;
     int rises;
     int busy_before;
     bit prune;
+    longint duration;
+    longint target;
 
     take_cases(1);
+    cam.compact_shape();
     set_roi_origin(cam.roi_x, cam.roi_y);
     load_case({case_names[0], ":3"});
     load_case_templates(case_config[4], case_config[5]);
@@ -1056,8 +1115,64 @@ module fieldfare_tb;
     for (int i = 1; i < case_names.size(); i++) begin
       prepare_case(case_names[i]);
       set_match_level(case_expect[3] < 65535 ? case_expect[3] + (i + 1) % 2 : 65535);
-      search_case(case_config[6][0], result);
+      search_case(case_config[6][0], result, i + 1 < case_names.size() ? case_names[i + 1] : "");
     end
+
+    note("a search at the best position alone, timed from st_busy");
+    load_case(case_names[0]);
+    load_case_templates(case_config[4], case_config[5]);
+    want = case_result();
+    commit_range(want.x, want.x, want.y, want.y, want.tmpl, want.tmpl);
+    set_match_level(1);
+    write_reg(REG_CONTROL, CONTROL_CAPTURE_EN);
+    cam.send_frame();
+    rises = monitor.ready_rises;
+    command(COMMAND_START);
+    wait_ready(rises, search_timeout(1), "the timed search");
+    duration = monitor.busy_fall_cycle - monitor.busy_rise_cycle;
+    read_result(timed);
+    note($sformatf("timed search %s, st_busy high for %0d cycles", result_text(timed), duration));
+    errors += unmet(timed.score > 0 && st_match === 1'b1, "the timed search gives no match at MATCH_LEVEL 1");
+
+    // Keep a transfer open over the end of a search on a flat frame, then start the timed search again
+    // inside it and end the transfer shortly before that search ends. The two result sets are then
+    // written a few cycles apart, and st_match must hold the first one for eight cycles.
+    note("two result sets a few cycles apart, st_match held for eight cycles");
+    cam.flat = 1'b1;
+    cam.send_frame();
+    cam.flat = 1'b0;
+    busy_before = monitor.busy_rises;
+    command(COMMAND_START);
+    wait_busy(busy_before, 200, "the search on a flat frame");
+    fork
+      cam.send_frame();
+    join_none
+    spi.header(SPI_WRITE, REG_COMMAND);
+    wait (st_busy === 1'b0 && !cam.in_frame);
+    cycles(20);
+    busy_before = monitor.busy_rises;
+    spi.shift_byte(COMMAND_START, value);
+    wait_busy(busy_before, 200, "the start inside an open transfer");
+
+    // End the transfer 13 cycles before the search ends. spi_cs_n rises half an SPI period after the
+    // call and its synchronizer adds three cycles, so the first set is written about five cycles ahead.
+    target = monitor.busy_rise_cycle + duration - 13;
+    while (monitor.cycle < target) begin
+      @(posedge clk);
+    end
+    spi.deselect();
+    wait_idle(search_timeout(1), "the search started inside the transfer");
+    cycles(20);
+    note($sformatf("st_match fell at cycle %0d and rose at %0d, st_busy fell at %0d", monitor.match_fall_cycle,
+                   monitor.match_rise_cycle, monitor.busy_fall_cycle));
+    errors += differs("cycles from the fall of st_match to its rise", monitor.match_rise_cycle
+                      - monitor.match_fall_cycle, 8);
+    read_result(result);
+    errors += differs("RES_COUNT after two result sets in one transfer end", result.count, timed.count + 2);
+    errors += differs("RES_FRAME of the second set", result.frame, timed.frame + 2);
+    result.frame = timed.frame;
+    result.count = timed.count;
+    compare_result("second set", result, timed);
   endtask
 
   // MBIST_STATUS fields
@@ -1093,6 +1208,15 @@ module fieldfare_tb;
     jtag.scan_ir(IR_MBIST_START, captured);
   endtask
 
+  // Each SRAM model counts the complete March C- runs at its self-test port
+  int marches = 0;
+
+  task automatic expect_marches(input string what);
+    for (int i = 0; i < 10; i++) begin
+      errors += differs($sformatf("complete March C- runs at SRAM %0d after %s", i, what), march_runs[i], marches);
+    end
+  endtask
+
   // Run one self-test and return the cycles from Update-IR to the fall of st_busy
   task automatic run_bist(output longint duration);
     int busy_before;
@@ -1105,6 +1229,8 @@ module fieldfare_tb;
     duration = monitor.busy_fall_cycle - requested;
     note($sformatf("self-test done %0d cycles after Update-IR", duration));
     errors += unmet(duration <= 10000, $sformatf("self-test took %0d cycles", duration));
+    marches++;
+    expect_marches("a self-test");
   endtask
 
   task automatic test_bist();
@@ -1148,6 +1274,8 @@ module fieldfare_tb;
                     $sformatf("self-test took %0d cycles, one March C- takes 5,120", duration));
     cycles(3000);
     errors += differs("st_busy rises for one request", monitor.busy_rises, busy_before + 1);
+    marches++;
+    expect_marches("a self-test with a TAP reset and a second request");
     read_bist_status(status);
     errors += unmet(status.done && !status.running && !status.fail && status.fails == 0, "MBIST_STATUS is not a pass");
     for (int i = 0; i < 10; i++) begin
@@ -1191,6 +1319,8 @@ module fieldfare_tb;
     wait_idle(12000, "an aborted search and its self-test");
     cycles(100);
     errors += differs("st_ready rises after an aborted search", monitor.ready_rises, rises);
+    marches++;
+    expect_marches("a self-test that aborted a search");
     expect_error(ERROR_ABORTED, "a self-test during a search");
     expect_reg(REG_RES_COUNT, 8'h00, "RES_COUNT after an aborted search");
     expect_buffers(BUFFER_EMPTY, BUFFER_EMPTY, "an aborted search");
@@ -1224,6 +1354,7 @@ module fieldfare_tb;
     read_bist_status(status);
     errors += unmet(!status.done && !status.running && !status.fail && status.fails == 0,
                     "MBIST_STATUS keeps a result after rst_n");
+    expect_marches("a self-test cut by rst_n");
 
     note("a request after rst_n runs");
     run_bist(duration);
@@ -1441,12 +1572,48 @@ module fieldfare_tb;
     compare_result("search across jtag_trst_n", result, case_result());
     errors += differs("RES_FRAME", result.frame, frame_number);
     errors += differs("RES_COUNT", result.count, result_number);
+
+    // pix_clk is stopped at the release, so its domain leaves reset only at the second edge of the next
+    // frame, and a pix_fval already high at that edge is not a new frame
+    note("a frame whose pix_fval rises before the pix_clk reset releases is ignored");
+    reset_chip();
+    setup_after_reset();
+    cam.start = 1;
+    cam.fval_end_line = cam.roi_y + 1;
+    cam.send_frame();
+    cam.start = 8;
+    expect_counters(0, 0, 0, "a frame begun in the pix_clk reset");
+    expect_buffers(BUFFER_EMPTY, BUFFER_EMPTY, "a frame begun in the pix_clk reset");
+    expect_error(8'h00, "a frame begun in the pix_clk reset");
+    cam.send_frame();
+    cam.fval_end_line = -1;
+    expect_counters(0, 0, 1, "a short frame after the ignored one");
+    expect_error(ERROR_DISCARDED, "a short frame after the ignored one");
+
+    // The short frame leaves the abort toggle set, so a synchronizer stage that kept it through the
+    // reset would show as one more discarded frame
+    note("rst_n in test mode resets every register without a clock edge, and holds the TAP in reset");
+    jtag.scan_ir(IR_BYPASS, captured);
+    cycles(1);
+    #(clk_period * 0.3);
+    test_mode = 1'b1;
+    pulse_reset(0.4);
+    cycles(4);
+    test_mode = 1'b0;
+    #(34.0);
+    errors += unmet(st_busy === 1'b0 && st_ready === 1'b0 && st_error === 1'b0 && st_match === 1'b0,
+                    $sformatf("status pins %b%b%b%b after rst_n in test mode", st_ready, st_busy, st_match,
+                              st_error));
+    expect_reset_map(63, "rst_n in test mode");
+    jtag.scan_dr('0, 32, bits);
+    errors += differs("IDCODE after test mode", bits[31:0], IDCODE_VALUE);
   endtask
 
   // TAP instructions
   task automatic test_tap();
     logic [127:0] bits;
     logic [3:0] captured;
+    logic capture_exits[$] = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
 
     note("IDCODE after jtag_trst_n");
     jtag.scan_dr('0, 32, bits);
@@ -1481,6 +1648,21 @@ module fieldfare_tb;
     jtag.reset_by_tms();
     jtag.scan_dr('0, 32, bits);
     errors += differs("IDCODE after TMS reset", bits[31:0], IDCODE_VALUE);
+
+    note("an IR scan paused in Pause-IR, and scans that leave Capture without shifting");
+    jtag.scan_ir(IR_BYPASS, captured);
+    jtag.shift_register(1'b1, 128'(IR_IDCODE), 4, 2, bits);
+    errors += differs("IR scan out across Pause-IR", bits[3:0], 4'b0001);
+    jtag.scan_dr('0, 32, bits);
+    errors += differs("IDCODE after an IR scan across Pause-IR", bits[31:0], IDCODE_VALUE);
+
+    // Update-IR with nothing shifted takes the captured 0b0001, which selects IDCODE again
+    jtag.scan_ir(IR_BYPASS, captured);
+    foreach (capture_exits[i]) begin
+      jtag.step(capture_exits[i]);
+    end
+    jtag.scan_dr('0, 32, bits);
+    errors += differs("IDCODE after Capture-IR, Pause-IR and Update-IR", bits[31:0], IDCODE_VALUE);
 
     note("MBIST_STATUS before any self-test");
     jtag.scan_ir(IR_MBIST_STATUS, captured);
@@ -1634,11 +1816,14 @@ module fieldfare_tb;
       abort($sformatf("unknown test %s", test_name));
     end
     spi.half_period = 4 * clk_period + 0.1;
-    #(20.0);
+
+    // Assert both resets before the first clock edge, so that no register is used before it is reset
+    #(1.0);
     rst_n = 1'b0;
     jtag.trst_n = 1'b0;
     #(250.0);
     jtag.trst_n = 1'b1;
+    pix_clk_reset = 1'b0;
     tck_run = test_name inside {"bist", "bist_fault", "reset", "tap"};
     reset_chip();
     note("reset released");

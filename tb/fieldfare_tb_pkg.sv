@@ -81,6 +81,9 @@ package fieldfare_tb_pkg;
   localparam logic [31:0] IDCODE_VALUE = 32'h1F1E0001;
   localparam int MBIST_STATUS_BITS = 103;
 
+  // Complete March C- runs that the SRAM model saw at each self-test port, by SRAM index
+  int march_runs[10] = '{default: 0};
+
   // Lanes of a group, as the cases assume
   localparam int LANES = 16;
 

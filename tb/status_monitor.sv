@@ -23,17 +23,26 @@ module status_monitor (
   longint cycle = 0;
   longint busy_rise_cycle = 0;
   longint busy_fall_cycle = 0;
+  longint match_rise_cycle = 0;
+  longint match_fall_cycle = 0;
 
   wire [3:0] pins = {st_error, st_match, st_busy, st_ready};
 
+  // Note a reset pulse that falls and rises between two clock edges
+  bit reset_pulse = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_pulse = 1'b1;
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!rst_n) begin
+    if (!rst_n || reset_pulse) begin
       armed <= 1'b1;
     end
 
     // Restart the hold count while rst_n is low, since reset clears the pins at once
-    if (!rst_n || !armed) begin
+    if (!rst_n || reset_pulse || !armed) begin
       for (int i = 0; i < 4; i++) begin
         held[i] <= HOLD_CYCLES;
       end
@@ -60,8 +69,15 @@ module status_monitor (
       if (!st_busy && previous[1]) begin
         busy_fall_cycle <= cycle;
       end
+      if (st_match && !previous[2]) begin
+        match_rise_cycle <= cycle;
+      end
+      if (!st_match && previous[2]) begin
+        match_fall_cycle <= cycle;
+      end
     end
     previous <= pins;
+    reset_pulse = 1'b0;
   end
 
 endmodule
