@@ -7,5 +7,5 @@ open_checkpoint 6_final.odb
 save_image -resolution 6.0 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/Fill cell false} \
+  -display_option [list "Instances/Physical/Fill cell" false] \
   $report_dir/routed.png

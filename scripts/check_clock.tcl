@@ -34,13 +34,14 @@ if {[info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK) eq "sram"} {
     $iterm connect $pad_net
   }
   puts "Clocked [$sram getName] from the pad"
+  set broken [$sram getName]
 }
 
-# Time the functional mode at the slow corner with the built tree, on
-# extracted parasitics where the design is routed
+# Time the functional mode at the slow corner with the built tree, on the
+# flow's extracted parasitics where the design is routed. Those must be read
+# as SPEF, because extract_parasitics leaves the timer without them.
 set clock_tree_built 1
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
 set routed 0
 foreach net [[block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -49,14 +50,23 @@ foreach net [[block] getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 $platform_dir/IHP_rcx_patterns.rules
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  if {![file exists $::env(CHECK_SPEF)]} {
+    error "the database is routed and has no parasitics at $::env(CHECK_SPEF)"
+  }
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "SPEF $::env(CHECK_SPEF)"
 } else {
+  source $platform_dir/setRC.tcl
   estimate_parasitics -placement
+  set parasitics "placement estimate"
 }
 
+# Time the design once, so that the arrivals below are found. Reading an
+# arrival before any timing command crashes the timer.
+report_worst_slack -max -digits 3
+
 set out [open $::env(CHECK_JSON) w]
-puts $out "\{\"parasitics\": \"[expr {$routed ? "extracted" : "placement"}]\", \"sinks\": \["
+puts $out "\{\"parasitics\": \"$parasitics\", \"broken\": \"[expr {[info exists broken] ? $broken : ""}]\", \"sinks\": \["
 set lines {}
 foreach item [clock_arrivals clk] {
   lassign $item name arrival

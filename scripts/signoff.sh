@@ -48,9 +48,10 @@ check ir-drop python3 scripts/check_ir.py --db $build/6_final.odb --vcd $log_dir
 
 # Each check's run on a bad input, which must fail
 check netlist-selftest python3 scripts/netlist_sim.py --netlist $build/6_final.v --check all --selftest
-for script in check_utilization check_clock check_hold_cells check_chains check_ir; do
+for script in check_utilization check_clock check_hold_cells check_chains; do
   check "${script#check_}-selftest" python3 scripts/$script.py --db $build/6_final.odb --selftest
 done
+check ir-selftest python3 scripts/check_ir.py --db $build/6_final.odb --vcd $log_dir/bist.vcd --selftest
 
 # Collect the sign-off command, whose open items stand in signoff/pending
 wait "$signoff_pid"
