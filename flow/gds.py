@@ -141,8 +141,14 @@ def drawn_shapes(layout, top, number, datatype):
         return db.Region()
     shapes = top.begin_shapes_rec(index)
     shapes.unselect_all_cells()
-    for pattern in (top.name, "VIA_*", "sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*"):
-        shapes.select_cells(pattern)
+    shapes.select_cells(top.name)
+    shapes.select_cells("VIA_*")
+
+    # Select the I/O cells with the cells inside them, which the unselect
+    # above marked one by one
+    for cell in layout.each_cell():
+        if re.match(r"sg13g2_(IOPad|Corner|Filler)", cell.name):
+            shapes.select_cells([cell.cell_index(), *cell.called_cells()])
     return db.Region(shapes)
 
 
