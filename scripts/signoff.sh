@@ -44,11 +44,12 @@ check utilization python3 scripts/check_utilization.py --db $build/6_final.odb
 check clock python3 scripts/check_clock.py --db $build/6_final.odb
 check hold-cells python3 scripts/check_hold_cells.py --db $build/6_final.odb
 check chains python3 scripts/check_chains.py --db $build/6_final.odb
+check layers python3 scripts/check_layers.py --db $build/6_final.odb
 check ir-drop python3 scripts/check_ir.py --db $build/6_final.odb --vcd $log_dir/bist.vcd
 
 # Each check's run on a bad input, which must fail
 check netlist-selftest python3 scripts/netlist_sim.py --netlist $build/6_final.v --check all --selftest
-for script in check_utilization check_clock check_hold_cells check_chains; do
+for script in check_utilization check_clock check_hold_cells check_chains check_layers; do
   check "${script#check_}-selftest" python3 scripts/$script.py --db $build/6_final.odb --selftest
 done
 check ir-selftest python3 scripts/check_ir.py --db $build/6_final.odb --vcd $log_dir/bist.vcd --selftest
