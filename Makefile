@@ -11,6 +11,9 @@ REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 
 RTL_LISTED := $(shell jq -r '.files[]' design.json)
+# The part of design.json that synthesis reads, so that a new bench run does
+# not start the flow again
+SYNTH_DESIGN := $(shell jq -c '{top, files, inc}' design.json | sha256sum | cut -c1-64)
 RTL := $(wildcard $(RTL_LISTED))
 SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
 MODES := func shift capture bist
@@ -75,7 +78,7 @@ $(SRAM_LIB): $(BUILD)/kit.sha
 $(BUILD)/1_synth.sha: $(SRAM_LIB) FORCE
 	@test -n "$(RTL_LISTED)" || { echo "design.json lists no RTL"; exit 1; }
 	@for file in $(RTL_LISTED); do ls $$file > /dev/null || exit 1; done
-	$(call stamp,design.json $(RTL) flow/synth.tcl $(FLOW_TCL) $(SRAM_LIB),defines $(SYNTH_DEFINES))
+	$(call stamp,$(RTL) flow/synth.tcl $(FLOW_TCL) $(SRAM_LIB),defines $(SYNTH_DEFINES) design $(SYNTH_DESIGN))
 
 $(SYNTH_NETLIST): $(BUILD)/1_synth.sha
 	$(call run_stage,1_synth,SYNTH_FILES="$(RTL)" SYNTH_DEFINES="$(SYNTH_DEFINES)" yosys -c flow/synth.tcl)
