@@ -27,18 +27,19 @@ set cts_root_buffer sg13g2_buf_16
 set cts_leaf_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 500
+set cts_buffer_distance 200
 
 # Clock balancing after the tree. The wire delay is an estimate for choosing a
 # tap, and each round measures again.
 set sram_clock_lead 0.3
 set clock_balance_tolerance 0.08
 set clock_balance_rounds 3
-set clock_move_radius 1000.0
+set clock_move_radius 300.0
 set clock_wire_delay 0.0002
 set clock_delay_buffer sg13g2_buf_4
 set clock_delay_step 0.1
 set clock_delay_limit 3
+set clock_max_fanout 8
 
 # Hold repair, at both corners in every mode
 set hold_modes {func shift capture bist}

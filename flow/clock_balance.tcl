@@ -60,8 +60,19 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Move the pins of one net to the tree net nearby whose arrival, plus the
-# wire to get there, comes closest to the wanted arrival
+# wire to get there, comes closest to the wanted arrival, where that net has
+# room under the fanout limit
 proc move_to_tree {iterms wanted tree} {
   lassign [[[lindex $iterms 0] getBBox] ll] x y
   set x [microns $x]
@@ -73,7 +84,7 @@ proc move_to_tree {iterms wanted tree} {
   foreach item $tree {
     lassign $item net net_x net_y arrival
     set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$distance > $::clock_move_radius} {
+    if {$distance > $::clock_move_radius || [load_count $net] + [llength $iterms] > $::clock_max_fanout} {
       continue
     }
     set error [expr {abs($arrival + $distance * $::clock_wire_delay - $wanted)}]

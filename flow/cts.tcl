@@ -14,7 +14,10 @@ set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 
 # Buffer the stitched chains, whose jumps between groups and to the scan_out
-# pads are long
+# pads are long, and test_mode, which now reaches the scan_out gates. The
+# constraints hold test_mode at 0, which hides its fanout from the resizer,
+# so it is freed for this repair.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -58,6 +61,48 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets -apply_ndr none
 report_cts -out_file $report_dir/cts.txt
+
+# Split each tree net that the builder left over the Liberty's fanout limit
+# of 8, which it keeps only at the leaves, into groups of neighbouring loads
+# behind buffers of their own
+set crowded {}
+foreach inst [[block] getInsts] {
+  set output [$inst findITerm X]
+  if {[string match clkbuf_* [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getBBox] ll] x y
+        lappend loads [list $iterm [microns $x] [microns $y]]
+      }
+    }
+    if {[llength $loads] > $clock_max_fanout} {
+      lappend crowded $loads
+    }
+  }
+}
+set splits 0
+foreach loads $crowded {
+  set groups [expr {int(ceil(double([llength $loads]) / $clock_max_fanout))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set loads [lsort -real -index 1 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item [lrange $loads $first [expr {$first + $size - 1}]] {
+      lassign $item iterm x y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    insert_buffer -buffer_cell $cts_leaf_buffer -load_pins $pins -location $location \
+      -buffer_name clock_split_$splits -net_name clock_split_net_$splits
+    incr splits
+  }
+}
+puts "Split [llength $crowded] clock nets over the fanout limit with $splits buffers"
 
 # Legalize the tree buffers, then time with propagated clocks
 detailed_placement
