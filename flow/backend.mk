@@ -12,15 +12,17 @@ HOLD_DB := $(BUILD)/4_3_hold.odb
 SPARES_DB := $(BUILD)/4_4_spares.odb
 GRT_DB := $(BUILD)/5_1_grt.odb
 ROUTE_DB := $(BUILD)/5_2_route.odb
+CLOCK_DB := $(BUILD)/5_3_clock.odb
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_GDS := $(BUILD)/6_final.gds
 
-.PHONY: scan-stitch cts global-route route final gds routed-image check-backend check-backend-selftest signoff
+.PHONY: scan-stitch cts global-route route clock-eco final gds routed-image check-backend check-backend-selftest signoff
 
 scan-stitch: $(STITCH_DB)
 cts: $(HOLD_DB)
 global-route: $(GRT_DB)
 route: $(ROUTE_DB)
+clock-eco: $(CLOCK_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -70,8 +72,16 @@ $(BUILD)/5_2_route.sha: $(GRT_DB) $(SRAM_FAST_LIB) FORCE
 $(ROUTE_DB): $(BUILD)/5_2_route.sha
 	$(call run_stage,5_2_route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD)/6_final.sha: $(ROUTE_DB) $(SRAM_FAST_LIB) FORCE
-	$(call stamp,$(ROUTE_DB) $(SRAM_FAST_LIB) flow/finish.tcl flow/final_report.tcl $(BACKEND_TCL) $(SDC))
+# Balance the routed clock tree on the extracted wires
+$(BUILD)/5_3_clock.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/extract.tcl flow/clock_eco.tcl $(BACKEND_TCL) $(SDC))
+
+$(CLOCK_DB): $(BUILD)/5_3_clock.sha
+	$(call run_stage,5_3_extract,EXTRACT_DB=5_2_route.odb $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,5_3_clock,$(OPENROAD) flow/clock_eco.tcl)
+
+$(BUILD)/6_final.sha: $(CLOCK_DB) $(SRAM_FAST_LIB) FORCE
+	$(call stamp,$(CLOCK_DB) $(SRAM_FAST_LIB) flow/finish.tcl flow/final_report.tcl $(BACKEND_TCL) $(SDC))
 
 $(FINAL_DB): $(BUILD)/6_final.sha
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)

@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/backend_procs.tcl
-open_checkpoint 5_2_route.odb
+open_checkpoint 5_3_clock.odb
 
 # Fill the rows with plain filler cells. Decap cells are left out because
 # they break M1.b beside some cells.
