@@ -148,8 +148,9 @@ module ncc_core #(
     logic [8:0]       sram_fail_address [SRAMS];
     logic             functional_enable;
     logic [63:0]      tmpl_byte_mask;
-    logic [3:0]       tmpl_select_d1;
-    logic [3:0]       tmpl_select_d2;
+    logic [7:0]       tmpl_hit_d1;
+    logic [7:0]       tmpl_hit_d2;
+    logic [63:0]      tmpl_rd_next;
     logic [3:0]       roi_select_d1;
     logic [3:0]       roi_select_d2;
 
@@ -421,14 +422,23 @@ module ncc_core #(
         assign sram_bit_mask[k + 2] = tmpl_byte_mask;
     end
 
-    // Select the read data two cycles after the request and register it, three cycles in all
+    // Select the read data two cycles after the request and register it, three cycles in all.
+    // The template select is one-hot and ANDed into each SRAM's data before an OR tree, so
+    // that no single select register fans out across the eight template SRAMs in the strips.
+    always_comb begin
+        tmpl_rd_next = '0;
+        for (int k = 0; k < 8; k++) begin
+            tmpl_rd_next |= sram_rdata[k + 2] & {64{tmpl_hit_d2[k]}};
+        end
+    end
+
     always_ff @(posedge clk) begin
-        tmpl_select_d1 <= {1'b0, tmpl_rd_addr[11:9]} + 4'd2;
-        tmpl_select_d2 <= tmpl_select_d1;
-        roi_select_d1  <= {3'd0, search_buffer};
-        roi_select_d2  <= roi_select_d1;
-        tmpl_rd_data   <= sram_rdata[tmpl_select_d2];
-        roi_rd_data    <= sram_rdata[roi_select_d2];
+        tmpl_hit_d1   <= 8'd1 << tmpl_rd_addr[11:9];
+        tmpl_hit_d2   <= tmpl_hit_d1;
+        roi_select_d1 <= {3'd0, search_buffer};
+        roi_select_d2 <= roi_select_d1;
+        tmpl_rd_data  <= tmpl_rd_next;
+        roi_rd_data   <= sram_rdata[roi_select_d2];
     end
 
     // SRAM collars
