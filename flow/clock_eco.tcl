@@ -10,6 +10,7 @@ open_checkpoint 5_2_route.odb
 # from their routed arrival, so the last moves are made here.
 set eco_window 0.22
 set eco_radius 400.0
+set eco_sram_radius 150.0
 set eco_wire_delay 0.0004
 set eco_max_fanout 8
 set eco_delay_buffer sg13g2_buf_2
@@ -129,6 +130,8 @@ puts [format "Ungated registers from %.3f to %.3f ns, median %.3f ns, %d groups"
 
 # Move each group whose mean lies outside the window around the median to
 # the tap nearby that brings it closest, where the tap has fanout to spare.
+# An SRAM clock pin looks only close by, because the wire to a distant tap
+# made one 0.1 ns later than its estimate in the trial of run b04.
 # The global router follows every change from here on.
 global_route -start_incremental
 set fanout {}
@@ -154,7 +157,8 @@ foreach group $groups {
   foreach tap $taps {
     lassign $tap net tap_x tap_y tap_arrival
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$net eq $old_net || $distance > $eco_radius || [dict get $fanout $net] >= $eco_max_fanout} {
+    set radius [expr {$kind eq "sram" ? $eco_sram_radius : $eco_radius}]
+    if {$net eq $old_net || $distance > $radius || [dict get $fanout $net] >= $eco_max_fanout} {
       continue
     }
     set new_mean [expr {$mean - $input + $tap_arrival + $distance * $eco_wire_delay}]
