@@ -200,6 +200,6 @@ module image_path #(
     end
 
     // Never feed a buffer that is being loaded
-    feed_apart: assert property (@(posedge clk) !(feed_now && loading && feed_from == target && (word_in || byte_in)));
+    feed_apart: assert property (@(posedge clk) disable iff (!rst_n) !(feed_now && loading && feed_from == target && (word_in || byte_in)));
 
 endmodule

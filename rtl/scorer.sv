@@ -802,14 +802,14 @@ module scorer #(
 
   // Check the boundary handshake, so that no snapshot is overwritten unread
   always_ff @(posedge clk) begin
-    if (boundary) begin
+    if (rst_n && boundary) begin
       assert (ready);
     end
   end
 
   // Check that a threshold never lies where the numerator is not positive
   always_ff @(posedge clk) begin
-    if (step_return && step_last && !slot_none[return_slot] && (step_result != NO_THRESHOLD)) begin
+    if (rst_n && step_return && step_last && !slot_none[return_slot] && (step_result != NO_THRESHOLD)) begin
       assert ({1'b0, step_result[25:0], 10'd0} > {1'b0, slot_cross[return_slot]});
     end
   end
@@ -817,7 +817,7 @@ module scorer #(
   // Check that the bits at and below the tested bit are still clear, and
   // that a candidate past the range is exactly 2^26
   always_ff @(posedge clk) begin
-    if (step_return && (result_tag.round > 5'd3)) begin
+    if (rst_n && step_return && (result_tag.round > 5'd3)) begin
       assert ((return_low & ((27'd2 << return_bit) - 27'd1)) == '0 || return_low == NO_THRESHOLD);
       assert (!step_result[26] || (step_result == NO_THRESHOLD));
     end

@@ -828,9 +828,9 @@ module search_ctrl #(
     assign refine_t_last  = t_last;
 
     // The scorer must be ready at every boundary
-    boundary_ready: assert property (@(posedge clk) !(boundary && !ready));
+    boundary_ready: assert property (@(posedge clk) disable iff (!rst_n) !(boundary && !ready));
 
     // Frame events are a frame apart
-    frame_events: assert property (@(posedge clk) !(frame_begin && frame_complete));
+    frame_events: assert property (@(posedge clk) disable iff (!rst_n) !(frame_begin && frame_complete));
 
 endmodule

@@ -173,9 +173,9 @@ module tmpl_path (
     end
 
     // Never load a word that has not arrived
-    word_present: assert property (@(posedge clk) !(ser_step && ser_load && !word_valid));
+    word_present: assert property (@(posedge clk) disable iff (!rst_n) !(ser_step && ser_load && !word_valid));
 
     // Never overwrite a word that has not been used
-    word_kept: assert property (@(posedge clk) !(flight[2] && word_valid && !(ser_step && ser_load)));
+    word_kept: assert property (@(posedge clk) disable iff (!rst_n) !(flight[2] && word_valid && !(ser_step && ser_load)));
 
 endmodule

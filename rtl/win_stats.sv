@@ -236,6 +236,6 @@ module win_stats #(
     end
 
     // A row's sweep ends long before its last pixel, so the two never meet
-    sweep_apart: assert property (@(posedge clk) !(sweep_row && finishing));
+    sweep_apart: assert property (@(posedge clk) disable iff (!rst_n) !(sweep_row && finishing));
 
 endmodule
