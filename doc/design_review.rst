@@ -237,6 +237,8 @@ Second round
      - Medium
      - A lockup latch is placed at every change of clock domain along a
        chain, in both directions.
-     - The chain check, which counts the lockup latches, and the scan
-       shift simulation through every chain. Neither exists yet, because
-       scan stitching is a later stage.
+     - The chain check (``scripts/check_chains.py``), which requires a
+       lockup latch at every change of clock along a chain, and the scan
+       shift simulation of the final netlist through every chain
+       (``scripts/netlist_sim.py --check scan``), both under
+       ``make signoff``

@@ -10,3 +10,8 @@ r09_placement,c1b9d2f+,detailed placement,-0.158,-0.293,-0.587,,,1357944,84655
 b02_first_pass_global_route,c1b9d2f,clock tree,-0.371,-0.544,-0.576,,,1452861,88142
 b02_first_pass_global_route,c1b9d2f,hold repair,-0.370,-0.536,0.050,,,1478201,89694
 b02_first_pass_global_route,c1b9d2f,global route,-0.037,-0.037,-0.156,0,,1492001,90564
+b04_clock_eco_trial,27fb86e+,clock ECO,-1.23,,,,0,,
+b05_first_full_pass,27fb86e,clock tree,-0.371,-0.544,-0.576,,,1452861,88142
+b05_first_full_pass,27fb86e,global route,-0.016,-0.016,-0.116,0,,1510421,93691
+b05_first_full_pass,27fb86e,detailed route,-0.647,-67.794,-0.271,,0,1520306,94565
+b05_first_full_pass,27fb86e,final extracted,-1.924,-53.739,-0.101,,0,1520306,94565
