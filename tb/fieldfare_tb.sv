@@ -96,12 +96,17 @@ module fieldfare_tb;
   longint cycle = 0;
   logic reset_seen = 1'b0;
 
+  // Check that the scan outputs stay low outside test mode. In a netlist with stitched chains they
+  // show the chain ends while test_mode is high, and up to the clock edge at which it falls.
+  logic test_mode_before = 1'b0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    test_mode_before <= test_mode;
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
-    if (reset_seen && rst_n && scan_out !== 8'h00 && scan_errors < 5) begin
+    if (reset_seen && rst_n && !test_mode && !test_mode_before && scan_out !== 8'h00 && scan_errors < 5) begin
       $display("[%0t] ERROR: scan_out is %h in functional mode", $time, scan_out);
       scan_errors <= scan_errors + 1;
     end
