@@ -10,6 +10,9 @@ if {$timing_mode eq "shift"} {
     set_input_delay -clock clk -min 20.0 $scan_inputs
     set_output_delay -clock clk -max 22.0 $scan_outputs
     set_output_delay -clock clk -min 0.0 $scan_outputs
+    # A chain that ends on pix_clk flops is strobed with pix_clk, so every output is timed against both
+    set_output_delay -clock pix_clk -max 22.0 -add_delay $scan_outputs
+    set_output_delay -clock pix_clk -min 0.0 -add_delay $scan_outputs
 } else {
     # Outside shift scan_en is 0, so no scan flop takes its scan input, and the tester moves the scan
     # pins only while shifting. They are bounded to one shift period, without a hold check.

@@ -123,3 +123,9 @@ reason = "self-test acknowledge, running and done from clk through sync_2ff in j
 scheme = "qualified"
 from = ["*u_roi*fail*", "*u_tmpl*fail*"]
 reason = "self-test results, held once done is set and taken in jtag_tck only while the synchronized done is set"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain that passes from clk to pix_clk flops has a lockup latch, open while clk is low, so that the step holds through the skew between the two trees in shift"
