@@ -15,3 +15,7 @@ b05_first_full_pass,27fb86e,clock tree,-0.371,-0.544,-0.576,,,1452861,88142
 b05_first_full_pass,27fb86e,global route,-0.016,-0.016,-0.116,0,,1510421,93691
 b05_first_full_pass,27fb86e,detailed route,-0.647,-67.794,-0.271,,0,1520306,94565
 b05_first_full_pass,27fb86e,final extracted,-1.924,-53.739,-0.101,,0,1520306,94565
+b06_signoff_first_pass,a054366,sign-off slow and fast,-2.793,-184.2,-0.068,,1832,1520306,94565
+b07_second_pass,576fc03,detailed placement,-0.002,-0.004,,,,1346760,83067
+b07_second_pass,576fc03,global route,-0.002,-0.007,-0.094,0,,1497228,91316
+b07_second_pass,576fc03,detailed route,-0.491,-1.369,-0.125,,0,1511003,92306
