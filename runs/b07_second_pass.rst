@@ -55,7 +55,11 @@ The tree stage split one crowded net (2 buffers) and left no clock net over
 the fanout limit of 8. ``test_mode`` now reaches its loads through a buffer
 tree.
 
-Not yet run on this pass: the clock ECO, finishing, the GDS and the
+On the extracted routed wires the ungated clk registers arrive from
+2.444 ns to 3.102 ns after the pad (median 2.612 ns), a spread of 0.658 ns
+against 0.775 ns in b05. The clock ECO stage moved 82 of 1,076 groups and
+was still routing the changed nets when this record was written. Not yet
+run on this pass: the rest of the clock ECO, finishing, the GDS and the
 sign-off. The hold miss of -0.125 ns at the fast corner before detailed
 routing is not yet located, and capture mode read 0.9 ns worse than func
 before that repair, as it did in b05.
