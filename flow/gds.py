@@ -34,7 +34,7 @@ METAL_FILL = {
     "TopMetal1": (126, 22, (8.0, 12.0), "vertical", 3.0),
     "TopMetal2": (134, 22, (8.0, 12.0), "horizontal", 3.0),
 }
-STRIP = {"width": 0.5, "length": 2.5, "space": 0.5}
+STRIP = {"width": 1.0, "length": 2.5, "space": 0.6}
 TOP_STRIP = {"width": 5.0, "length": 10.0, "space": 3.0}
 
 ACTIV = (1, 0)

@@ -9,7 +9,7 @@ the project's checks, and ``signoff/pending`` was empty, so every miss is a
 failure.
 
 The run had not printed its verdict when this record was written: at
-05:50 the DRC decks front, tiled and extra0, 4 and 5 were still running,
+06:15 the DRC decks tiled, extra0 and extra3 were still running,
 with the checks goals and record after them. With the failures below and
 an empty pending list, the verdict is SIGNOFF FAIL whatever those add.
 
@@ -110,8 +110,13 @@ found.
    * - NW.b1 (NWell space)
      - 10
      - not yet located
+   * - M1Fil.a1 to M5Fil.a1 (fill at least 1.0 um wide)
+     - 463,136
+     - the 0.5 um fill strips between wires on Metal1 to Metal5
 
-The M1.b column and the bond pad offset are not yet traced. The fill finds
+The fill strips are now 1.0 um wide with 0.6 um between them (flow/gds.py),
+not yet streamed or checked. The M1.b column and the bond pad offset are
+not yet traced. The fill finds
 few gaps between the wires of the centre band at its clearance of 0.45 um.
 
 Project checks (``build/signoff-project``):

@@ -91,8 +91,10 @@ Open, each with its figure in `signoff/pending`:
   and final netlists passes.
 - The kit's DRC decks find 1,006 Metal1 space markers in one column
   through the core, 804 recommended-exit markers at the bond pads, 10
-  NWell space markers, Activ at 34.98% of the die against 35%, and Metal2
-  and Metal3 under 25% in windows over the centre band. LVS passes.
+  NWell space markers, 463,136 fill strips narrower than the 1.0 um
+  minimum (now widened in the stream-out, not yet checked), Activ at
+  34.98% of the die against 35%, and Metal2 and Metal3 under 25% in
+  windows over the centre band. LVS passes.
 - The sign-off's routing check counts the ports on the bond pads'
   TopMetal2 as wires above Metal5. This stands in `signoff/pending` as a
   tool row, and `scripts/check_layers.py` stands in for it.
