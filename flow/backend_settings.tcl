@@ -1,7 +1,7 @@
 # Fieldfare back-end settings
 
-# Six threads for every back-end session
-set thread_count 6
+# Eight threads for every back-end session
+set thread_count 8
 set_thread_count $thread_count
 
 # Fast corner views. The SRAM's fast Liberty has the same A_DOUT limit written
@@ -54,6 +54,8 @@ set spare_group {sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_slew_margin 20
+set route_cap_margin 20
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10

@@ -18,11 +18,12 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Size a square core for the target utilization on a 30.24 um grid, which is
+# Size a square core for the target utilization of the routed design, with
+# the cell area grown as settings.tcl gives, on a 30.24 um grid, which is
 # whole sites (0.48 um) and whole rows (3.78 um) both, and round the ring
 # margin up to the same grid so that the rows start at the core edge
 set core_grid 30.24
-set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_needed [expr {($cell_area * $cell_area_growth + $macro_area) / $target_utilization}]
 set core_side [expr {ceil(sqrt($core_needed) / $core_grid) * $core_grid}]
 set margin [expr {$sealring_offset + $bondpad_size + $io_length + $core_ring_space}]
 set margin [expr {ceil($margin / $core_grid) * $core_grid}]
@@ -34,6 +35,7 @@ puts $report "macro area um2        [format %.0f $macro_area]"
 puts $report "core side um          [format %.2f $core_side]"
 puts $report "die side um           [format %.2f $die_side]"
 puts $report "utilization           [format %.4f [expr {($cell_area + $macro_area) / ($core_side * $core_side)}]]"
+puts $report "routed estimate       [format %.4f [expr {($cell_area * $cell_area_growth + $macro_area) / ($core_side * $core_side)}]]"
 close $report
 puts [exec cat $report_dir/floorplan.txt]
 
@@ -120,7 +122,7 @@ set pad_names {}
 foreach inst [instances_of sg13g2_IOPad*] {
   lappend pad_names [$inst getName]
 }
-place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size}]] $pad_names
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size - $bondpad_exit}]] $pad_names
 remove_io_rows
 
 # SRAM inside the named collar
@@ -147,7 +149,7 @@ set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 set site_width [microns [[[lindex [[block] getRows] 0] getSite] getWidth]]
-set strip_left [expr {$core_left + round(($core_width - 2 * $sram_width) / 2 / $site_width) * $site_width}]
+set strip_left [expr {$core_left + round(($core_width - 2 * $sram_width - $sram_pair_gap) / 2 / $site_width) * $site_width}]
 set top_edge $core_top
 set bottom_edge $core_bottom
 foreach strip $macro_strips {
@@ -164,7 +166,7 @@ foreach strip $macro_strips {
     set inst [sram_in_collar $collar]
     set location [list [format %.3f $x] [format %.3f $y]]
     place_macro -macro_name [$inst getName] -location $location -orientation $orientation -exact
-    set x [expr {$x + $sram_width}]
+    set x [expr {$x + $sram_width + $sram_pair_gap}]
   }
 }
 

@@ -66,8 +66,10 @@ estimate_parasitics -global_routing
 set routed [timing_lines]
 
 # Repair slew, capacitance and fanout on the routed lengths, then setup, and
-# route the changed nets again after each
-repair_design
+# route the changed nets again after each. The margins cover the detours of
+# detailed routing: in run b07 long nets came out of it with up to 1.7 times
+# the wire capacitance that the global routes gave.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -23,7 +23,7 @@ set before [timing_lines]
 # Repair slew and capacitance, then setup in every mode, which the global
 # routing stage timed in func alone, and then hold at both corners, on the
 # routed lengths
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental

@@ -35,11 +35,24 @@ set scan_enable_port scan_en
 # Floorplan
 set site CoreSite
 set target_utilization 0.53
+# Cell area grows from the scan netlist to the routed design by the clock
+# trees, hold cells, antenna diodes and repair buffers: 1.20 times in run b07
+# (1,257,323 um2 at the floorplan, 1,511,003 um2 routed). The core is sized
+# for the grown area, so that the routed design holds the target.
+set cell_area_growth 1.20
 set io_length 180.0
 set bondpad_size 70.0
 set sealring_offset 70.0
 set core_ring_space 40.0
+# Gap between each bond pad and its I/O cell. The I/O cell's pad stub is
+# 3 um long, and the kit recommends that pad metal leave the passivation
+# opening for at least 7 um (Pad.fR): the stream-out bridges the gap with
+# metal on Metal2 to TopMetal2, which makes the exit 8 um.
+set bondpad_exit 5.0
 set macro_halo 20.0
+# Space between the two SRAMs of a strip. Abutted, their edge shapes break
+# Metal1 spacing (M1.b) and the PWell width between NWells (NW.b1, 1.8 um).
+set sram_pair_gap 4.8
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set signal_layers {Metal2 Metal5}
