@@ -123,6 +123,31 @@ foreach inst [instances_of sg13g2_IOPad*] {
   lappend pad_names [$inst getName]
 }
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size - $bondpad_exit}]] $pad_names
+
+# Connect each bond pad and put its port on it. place_bondpad does both only
+# for a bond pad that touches its I/O cell.
+set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
+foreach name $pad_names {
+  set bond [[block] findInst IO_BOND_$name]
+  if {$bond eq "NULL"} {
+    error "no bond pad for $name"
+  }
+  set pin [[[block] findInst $name] findITerm pad]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$pin getNet]
+  [$bond findITerm pad] connect $net
+  foreach bterm [$net getBTerms] {
+    if {[llength [$bterm getBPins]] > 0} {
+      error "port [$bterm getName] already placed"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set box [$bond getBBox]
+    odb::dbBox_create $bpin $topmetal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+  }
+}
 remove_io_rows
 
 # SRAM inside the named collar
