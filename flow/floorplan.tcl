@@ -125,7 +125,8 @@ foreach inst [instances_of sg13g2_IOPad*] {
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size - $bondpad_exit}]] $pad_names
 
 # Connect each bond pad and put its port on it. place_bondpad does both only
-# for a bond pad that touches its I/O cell.
+# for a bond pad that touches its I/O cell. The connection is special, as the
+# tool makes it, or the tree builder takes the bond pad for a clock sink.
 set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
 foreach name $pad_names {
   set bond [[block] findInst IO_BOND_$name]
@@ -138,6 +139,9 @@ foreach name $pad_names {
   }
   set net [$pin getNet]
   [$bond findITerm pad] connect $net
+  [$bond findITerm pad] setSpecial
+  $pin setSpecial
+  $net setSpecial
   foreach bterm [$net getBTerms] {
     if {[llength [$bterm getBPins]] > 0} {
       error "port [$bterm getName] already placed"

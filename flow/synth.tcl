@@ -18,6 +18,15 @@ foreach define $::env(SYNTH_DEFINES) {
 read_slang -D SYNTHESIS {*}$define_args --threads $thread_count --top $design_top {*}$::env(SYNTH_FILES)
 hierarchy -check -top $design_top
 
+# Map unpacked arrays to flops before synth, one register per element.
+# Its memory passes would pack elements into wide words and fold address
+# registers into read ports, and the flops would then lose the names that
+# equivalence with the RTL matches by.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Keep every pad, supply pads included, and the hand-placed kit cells in the wrappers
 setattr -set keep 1 t:sg13g2_IOPad* t:sg13g2_slgcp_1 t:sg13g2_dllrq_1
 
