@@ -12,17 +12,20 @@ HOLD_DB := $(BUILD)/4_3_hold.odb
 SPARES_DB := $(BUILD)/4_4_spares.odb
 GRT_DB := $(BUILD)/5_1_grt.odb
 ROUTE_DB := $(BUILD)/5_2_route.odb
+ROUTE_SPEF := $(BUILD)/5_2_route.spef
 CLOCK_DB := $(BUILD)/5_3_clock.odb
+ECO_DB := $(BUILD)/5_4_eco.odb
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_GDS := $(BUILD)/6_final.gds
 
-.PHONY: scan-stitch cts global-route route clock-eco final gds routed-image check-backend check-backend-selftest signoff
+.PHONY: scan-stitch cts global-route route clock-eco eco final gds routed-image check-backend check-backend-selftest signoff
 
 scan-stitch: $(STITCH_DB)
 cts: $(HOLD_DB)
 global-route: $(GRT_DB)
 route: $(ROUTE_DB)
 clock-eco: $(CLOCK_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -72,16 +75,30 @@ $(BUILD)/5_2_route.sha: $(GRT_DB) $(SRAM_FAST_LIB) FORCE
 $(ROUTE_DB): $(BUILD)/5_2_route.sha
 	$(call run_stage,5_2_route,$(OPENROAD) flow/route.tcl)
 
-# Balance the routed clock tree on the extracted wires
-$(BUILD)/5_3_clock.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/extract.tcl flow/clock_eco.tcl $(BACKEND_TCL) $(SDC))
+# Extract the routed wires
+$(BUILD)/5_2_route_spef.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/extract.tcl $(BACKEND_TCL))
+
+$(ROUTE_SPEF): $(BUILD)/5_2_route_spef.sha
+	$(call run_stage,5_2_extract,EXTRACT_DB=5_2_route.odb $(OPENROAD) flow/extract.tcl)
+
+# Trial of the clock balancing ECO, left out of the flow since it spread the
+# clock further in run b07
+$(BUILD)/5_3_clock.sha: $(ROUTE_DB) $(ROUTE_SPEF) FORCE
+	$(call stamp,$(ROUTE_DB) $(ROUTE_SPEF) flow/clock_eco.tcl $(BACKEND_TCL) $(SDC))
 
 $(CLOCK_DB): $(BUILD)/5_3_clock.sha
-	$(call run_stage,5_3_extract,EXTRACT_DB=5_2_route.odb $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,5_3_clock,$(OPENROAD) flow/clock_eco.tcl)
 
-$(BUILD)/6_final.sha: $(CLOCK_DB) $(SRAM_FAST_LIB) FORCE
-	$(call stamp,$(CLOCK_DB) $(SRAM_FAST_LIB) flow/finish.tcl flow/final_report.tcl $(BACKEND_TCL) $(SDC))
+# Repair slew, capacitance, setup and hold on the extracted wires
+$(BUILD)/5_4_eco.sha: $(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) FORCE
+	$(call stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) flow/eco.tcl flow/clock_procs.tcl $(BACKEND_TCL) $(SDC))
+
+$(ECO_DB): $(BUILD)/5_4_eco.sha
+	$(call run_stage,5_4_eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/6_final.sha: $(ECO_DB) $(SRAM_FAST_LIB) FORCE
+	$(call stamp,$(ECO_DB) $(SRAM_FAST_LIB) flow/finish.tcl flow/final_report.tcl $(BACKEND_TCL) $(SDC))
 
 $(FINAL_DB): $(BUILD)/6_final.sha
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)

@@ -3,13 +3,20 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/backend_procs.tcl
-open_checkpoint 5_3_clock.odb
+open_checkpoint 5_4_eco.odb
 
-# Fill the rows with plain filler cells. Decap cells are left out because
-# they break M1.b beside some cells.
-filler_placement $filler_cells
+# Fill the rows, decap cells first. Without them the die's Activ came to
+# 34.98% against the 35% minimum (AFil.g, run b06). A decap cell's Metal1
+# can stand too close to the router's pin access beside it (M1.b), so the
+# router runs again to clear the wires from the new cells.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set_routing_layers -signal [join $signal_layers -]
+global_route -start_incremental
+filler_placement [concat $decap_cells $filler_cells]
 check_placement -verbose
 global_connect
+global_route -end_incremental
+detailed_route -output_drc $report_dir/finish_drc.rpt -verbose 1
 
 # Write the database, the DEF and the netlist before extraction, which drops
 # the router's patches

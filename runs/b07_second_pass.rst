@@ -57,9 +57,69 @@ tree.
 
 On the extracted routed wires the ungated clk registers arrive from
 2.444 ns to 3.102 ns after the pad (median 2.612 ns), a spread of 0.658 ns
-against 0.775 ns in b05. The clock ECO stage moved 82 of 1,076 groups and
-was still routing the changed nets when this record was written. Not yet
-run on this pass: the rest of the clock ECO, finishing, the GDS and the
-sign-off. The hold miss of -0.125 ns at the fast corner before detailed
-routing is not yet located, and capture mode read 0.9 ns worse than func
-before that repair, as it did in b05.
+against 0.775 ns in b05.
+
+Clock ECO and finishing
+-----------------------
+
+The clock ECO stage ended after the record above was first written. Its
+moves made the tree worse, so the flow now leaves it out (``make clock-eco``
+still runs it as a trial). Finishing and the final report were run on its
+database by their scripts:
+
+.. code-block:: text
+
+   before, extracted
+   default        wns   -2.015 tns    -34.453 hold    0.055
+   clk       sinks  10342 insertion  3.118 skew  0.817 earliest u_core.u_roi0.u_sram.u_macro/A_CLK
+   clock groups moved 82
+   final, extracted
+   func_slow      wns   -1.922 tns    -35.537 hold   -0.616
+   func_fast      wns    3.791 tns      0.000 hold   -0.351
+   clk       sinks  10342 insertion  3.368 skew  1.136 earliest u_core.u_tmpl4.dout_q[61]$_DFF_P_/CLK
+
+The 82 moves rest on a wire estimate of 0.4 ps/um from the driver's place,
+and the routed result misses it by up to 0.3 ns either way, so hold at the
+SRAM BIST inputs fell to -0.616 ns.
+
+Slack after routing. The two worst setup paths, template read data
+(-1.922 ns) and the scorer's multiplier (-1.888 ns), run through weak
+drivers on long nets: ``tmpl_hit_d2[3]`` (sdfrbpq_1) drives 0.303 pF with a
+slew of 1.90 ns, and a buf_2 drives 0.568 pF. Those nets carried 0.285 and
+0.340 pF on their global routes, and 1.7 times the wire capacitance after
+detailed routing on the worst of them, although over a sample of 892 nets
+the extracted wire capacitance is 0.86 times the global-route estimate. No
+stage after global routing had repaired on extracted wires.
+
+Clock skew. The routed clk sinks before the ECO spread as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of 10,332 sinks
+     - Arrival (ns)
+   * - earliest (u_roi0 SRAM clock)
+     - 2.302
+   * - 1%
+     - 2.556
+   * - 50%
+     - 2.668
+   * - 90%
+     - 2.793
+   * - 95%
+     - 3.002
+   * - latest
+     - 3.118
+
+The late 5% are two clock gates' registers. The gate of row buffer 1
+(448 registers) takes its clock at 2.080 ns, 0.35 ns after the gate of row
+buffer 0, and its registers arrive from 2.953 to 3.118 ns. The template
+shift gate (64 registers) reaches 2.957 ns. Every tree net with spare
+fanout within 300 um of either gate was later than the gate needs.
+
+What followed: a timing ECO stage (``flow/eco.tcl``) that repairs slew,
+capacitance, setup and hold on the extracted wires of the routed database
+and routes the changed nets again, and before that brings forward the clock
+gates whose registers lie more than 0.15 ns past the median, to tree nets
+within 450 um; margins of 20% on slew and capacitance in the repair at
+global route and before detailed routing.

@@ -13,6 +13,11 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 UTILIZATION_TOLERANCE = 0.02
+# The target holds for the routed design. The trees, hold cells, antenna
+# diodes and repair grew the cell area 1.12 times from placement to routing
+# in run b07 (1,346,760 to 1,511,003 um2), and scripts/check_utilization.py
+# measures the routed design itself.
+ROUTE_GROWTH = 1.12
 SUPPLIES = ("VDD", "VSS", "IOVDD", "IOVSS")
 SIDES = ("south", "east", "north", "west")
 
@@ -113,10 +118,12 @@ def check(facts, failures):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in facts["macros"])
     placed = (facts["cell_area"] + macro_area) / core_area
-    print("  core %.2f x %.2f um, utilization %.2f%%" % (core[2] - core[0], core[3] - core[1], 100 * placed))
-    if abs(placed - utilization) > UTILIZATION_TOLERANCE:
-        failures.append("utilization %.2f%% is more than %.0f points from %.0f%%"
-                        % (100 * placed, 100 * UTILIZATION_TOLERANCE, 100 * utilization))
+    routed = (facts["cell_area"] * ROUTE_GROWTH + macro_area) / core_area
+    print("  core %.2f x %.2f um, utilization %.2f%% placed, %.2f%% routed estimate"
+          % (core[2] - core[0], core[3] - core[1], 100 * placed, 100 * routed))
+    if abs(routed - utilization) > UTILIZATION_TOLERANCE:
+        failures.append("routed utilization estimate %.2f%% is more than %.0f points from %.0f%%"
+                        % (100 * routed, 100 * UTILIZATION_TOLERANCE, 100 * utilization))
     if abs((core[2] - core[0]) - (core[3] - core[1])) > 0.01 or abs((die[2] - die[0]) - (die[3] - die[1])) > 0.01:
         failures.append("core or die is not square")
 
