@@ -123,3 +123,56 @@ and routes the changed nets again, and before that brings forward the clock
 gates whose registers lie more than 0.15 ns past the median, to tree nets
 within 450 um; margins of 20% on slew and capacitance in the repair at
 global route and before detailed routing.
+
+Timing ECO trial
+----------------
+
+The timing ECO stage, finishing with decap cells and the stream-out of
+commit a5232ad were then run by their scripts on b07's routed database
+(6 cores), in place of the clock ECO:
+
+.. code-block:: text
+
+   clock gates moved 2
+   cells changed 233
+   nets routed again 452
+   router markers 0
+   antenna rounds 2
+   antenna violations 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, slow corner
+     - Routed
+     - After the ECO
+   * - Setup WNS / TNS, func (ns)
+     - -2.015 / -34.453
+     - -0.271 / -0.650
+   * - Setup WNS / TNS, capture (ns)
+     - -2.015 / -34.453
+     - -0.282 / -1.699
+   * - Hold WNS, fast corner (ns)
+     - -0.083
+     - 0.046
+   * - clk insertion / skew (ns)
+     - 3.118 / 0.817
+     - 3.091 / 0.791
+   * - clk sinks at the 95th percentile (ns)
+     - 3.002
+     - 2.802
+
+The repair found 117 slew, 81 capacitance and 11 fanout misses on the
+extracted wires, resized 48 cells and added 31 buffers, then 19 hold
+buffers. The worst setup paths left are the scorer multiplier's product
+bits (-0.271 ns). The gate moves removed the late tail of row buffer 1;
+the skew is now set by the SRAM clock pins of u_roi0, u_roi1 and u_tmpl5
+(2.300 to 2.369 ns) against the output registers of u_tmpl3's collar
+(3.091 ns). Finishing placed 184,585 fill and decap cells and its routing
+pass found no violation to repair. Activ came to 35.35% of the die and
+GatPoly to 15.38% (own count over the GDS, against 35% and 15%); Metal2
+in the centre band stayed under 25% (21.5 to 23.1% on b05's layout with
+the new fill).
+
+A trial of the same stage that also moved late leaf buffers (26 moves of
+up to 450 um) gave no better estimate in the session and was not routed.

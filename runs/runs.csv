@@ -20,3 +20,4 @@ b07_second_pass,576fc03,detailed placement,-0.002,-0.004,,,,1346760,83067
 b07_second_pass,576fc03,global route,-0.002,-0.007,-0.094,0,,1497228,91316
 b07_second_pass,576fc03,detailed route,-0.491,-1.369,-0.125,,0,1511003,92306
 b07_second_pass,576fc03,final extracted after clock ECO,-1.922,-35.537,-0.616,,0,1511003,92306
+b07_second_pass,a5232ad,timing ECO and final extracted,-0.282,-1.699,0.046,,0,1512132,92394
