@@ -28,16 +28,27 @@ proc is_scan_flop {inst} {
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
-# The scan_out port that a net drives through its pad, if any
+# The scan_out port that a net drives through buffers and its pad, if any
 proc scan_port {net} {
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach load [$net getITerms] {
-    if {[[[$load getInst] getMaster] getName] eq "sg13g2_IOPadOut16mA"} {
-      set port [[[$load getInst] findITerm pad] getNet]
-      if {$port ne "NULL" && [string match {scan_out*} [$port getName]]} {
-        return [$port getName]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[[$load getInst] getMaster] getName]
+      if {$master eq "sg13g2_IOPadOut16mA"} {
+        set port [[[$load getInst] findITerm pad] getNet]
+        if {$port ne "NULL" && [string match {scan_out*} [$port getName]]} {
+          return [$port getName]
+        }
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend nets [[[$load getInst] findITerm X] getNet]
       }
     }
   }

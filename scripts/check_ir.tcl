@@ -270,20 +270,15 @@ foreach inst $ring {
 }
 puts "check_ir: pad ring rail of $ir_net in [llength [concat {*}[dict values $rail]]] shapes on $ir_rail_layer"
 
-# Feed the net at its supply pads: the pads whose bond pad is on the net
+# Feed the net at its supply pads. A bond pad belongs to the pad cell that
+# it touches, or, set apart by the exit gap, to the one that place_bondpad
+# named it after. It feeds the net where its pin is on the net, or, left
+# unconnected, where its pad cell is the net's supply pad (sg13g2_IOPadVdd
+# for VDD).
 set sources {}
 set pads {}
 foreach bond $ring {
   if {![string match COVER* [[$bond getMaster] getType]]} {
-    continue
-  }
-  set on_net 0
-  foreach iterm [$bond getITerms] {
-    if {[$iterm getNet] eq $net} {
-      set on_net 1
-    }
-  }
-  if {!$on_net} {
     continue
   }
   set touching {}
@@ -292,8 +287,31 @@ foreach bond $ring {
       lappend touching $pad
     }
   }
-  if {[llength $touching] != 1} {
-    error "bond pad [$bond getName] of $ir_net touches [llength $touching] pad cells with a rail"
+  if {[llength $touching] == 0 && [string match IO_BOND_* [$bond getName]]} {
+    set named [$block findInst [string range [$bond getName] 8 end]]
+    if {$named ne "NULL"} {
+      lappend touching $named
+    }
+  }
+  set on_net 0
+  set unconnected 1
+  foreach iterm [$bond getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      set unconnected 0
+    }
+    if {[$iterm getNet] eq $net} {
+      set on_net 1
+    }
+  }
+  if {$unconnected && [llength $touching] == 1} {
+    set kind [string map {sg13g2_IOPad ""} [[[lindex $touching 0] getMaster] getName]]
+    set on_net [expr {[string toupper $kind] eq $ir_net}]
+  }
+  if {!$on_net} {
+    continue
+  }
+  if {[llength $touching] != 1 || ![dict exists $rail [lindex $touching 0]]} {
+    error "bond pad [$bond getName] of $ir_net belongs to [llength $touching] pad cells with a rail"
   }
   set pad [lindex $touching 0]
   lappend pads [$pad getName]
