@@ -124,33 +124,52 @@ foreach inst [instances_of sg13g2_IOPad*] {
 }
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size - $bondpad_exit}]] $pad_names
 
-# Connect each bond pad and put its port on it. place_bondpad does both only
-# for a bond pad that touches its I/O cell. The connection is special, as the
-# tool makes it, or the tree builder takes the bond pad for a clock sink.
+# Connect each bond pad and put a pin of its port on it, supply pads too.
+# place_bondpad does both only for a bond pad that touches its I/O cell.
+# The connection is special, as the tool makes it, or the tree builder
+# takes the bond pad for a clock sink.
 set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
 foreach name $pad_names {
+  set pad [[block] findInst $name]
   set bond [[block] findInst IO_BOND_$name]
   if {$bond eq "NULL"} {
     error "no bond pad for $name"
   }
-  set pin [[[block] findInst $name] findITerm pad]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-    continue
+  set pin [$pad findITerm pad]
+  if {$pin ne "NULL"} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $pin setSpecial
+  } else {
+    set supply [string toupper [string map {sg13g2_IOPad ""} [[$pad getMaster] getName]]]
+    set net [[block] findNet $supply]
+    if {$net eq "NULL"} {
+      error "no supply net $supply for $name"
+    }
   }
-  set net [$pin getNet]
   [$bond findITerm pad] connect $net
   [$bond findITerm pad] setSpecial
-  $pin setSpecial
   $net setSpecial
-  foreach bterm [$net getBTerms] {
-    if {[llength [$bterm getBPins]] > 0} {
-      error "port [$bterm getName] already placed"
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    set box [$bond getBBox]
-    odb::dbBox_create $bpin $topmetal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    $bpin setPlacementStatus FIRM
+  set bterms [$net getBTerms]
+  if {[llength $bterms] == 0 && $pin eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net [$net getName]]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    set bterms [list $bterm]
   }
+  if {[llength $bterms] != 1} {
+    error "net [$net getName] has [llength $bterms] ports"
+  }
+  set bterm [lindex $bterms 0]
+  if {$pin ne "NULL" && [llength [$bterm getBPins]] > 0} {
+    error "port [$bterm getName] already placed"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set box [$bond getBBox]
+  odb::dbBox_create $bpin $topmetal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
 }
 remove_io_rows
 
