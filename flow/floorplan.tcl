@@ -124,8 +124,9 @@ foreach inst [instances_of sg13g2_IOPad*] {
 }
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size - $bondpad_exit}]] $pad_names
 
-# Connect each bond pad and put a pin of its port on it, supply pads too.
-# place_bondpad does both only for a bond pad that touches its I/O cell.
+# Connect each bond pad, put a pin of its port on it, supply pads too, and
+# bridge the gap to its I/O cell with metal. place_bondpad connects and
+# places the pin only for a bond pad that touches its I/O cell.
 # The connection is special, as the tool makes it, or the tree builder
 # takes the bond pad for a clock sink.
 set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
@@ -170,6 +171,22 @@ foreach name $pad_names {
   set box [$bond getBBox]
   odb::dbBox_create $bpin $topmetal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   $bpin setPlacementStatus FIRM
+
+  # Bridge the exit gap on Metal2 to TopMetal2, across the bond pad's width
+  set cell [$pad getBBox]
+  if {[$box yMax] <= [$cell yMin]} {
+    set bridge [list [$box xMin] [$box yMax] [$box xMax] [$cell yMin]]
+  } elseif {[$box yMin] >= [$cell yMax]} {
+    set bridge [list [$box xMin] [$cell yMax] [$box xMax] [$box yMin]]
+  } elseif {[$box xMax] <= [$cell xMin]} {
+    set bridge [list [$box xMax] [$box yMin] [$cell xMin] [$box yMax]]
+  } else {
+    set bridge [list [$cell xMax] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] {*}$bridge STRIPE
+  }
 }
 remove_io_rows
 

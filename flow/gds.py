@@ -40,11 +40,6 @@ STRIP = {"width": 1.0, "length": 5.0, "space": 0.6}
 PATCH = {"side": 1.0, "space": 0.6}
 TOP_STRIP = {"width": 5.0, "length": 10.0, "space": 3.0}
 
-# Bond pads stand apart from their I/O cells for the recommended pad metal
-# exit (Pad.fR), and metal on Metal2 to TopMetal2 bridges the gap
-BONDPAD_LAYERS = (10, 30, 50, 67, 126, 134)
-BONDPAD_GAP_LIMIT = 10.0
-
 ACTIV = (1, 0)
 ACTIV_FILL = (1, 22, 3.4, 5.0)
 GATPOLY = (5, 0)
@@ -115,35 +110,6 @@ def add_sealring(layout, top, build):
     target.copy_tree(ring_top)
     top.insert(db.CellInstArray(target.cell_index(), db.Trans(die.left, die.bottom)))
     step(f"seal ring {ring_top.bbox().to_dtype(ring.dbu)}")
-
-
-def bridge_bondpads(layout, top):
-    """Join each bond pad to the stub of its I/O cell with metal across the gap between them."""
-    pads = [instance.bbox() for instance in top.each_inst() if re.match(r"sg13g2_IOPad", instance.cell.name)]
-    bonds = [instance.bbox() for instance in top.each_inst() if instance.cell.name == "bondpad_70x70"]
-    limit = int(BONDPAD_GAP_LIMIT / layout.dbu)
-    bridges = []
-    for bond in bonds:
-        for pad in pads:
-            if bond.left >= pad.left and bond.right <= pad.right:
-                gap = max(pad.bottom - bond.top, bond.bottom - pad.top)
-                box = db.Box(bond.left, min(bond.top, pad.top), bond.right, max(bond.bottom, pad.bottom))
-            elif bond.bottom >= pad.bottom and bond.top <= pad.top:
-                gap = max(pad.left - bond.right, bond.left - pad.right)
-                box = db.Box(min(bond.right, pad.right), bond.bottom, max(bond.left, pad.left), bond.top)
-            else:
-                continue
-            if 0 <= gap <= limit:
-                if gap > 0:
-                    bridges.append(box)
-                break
-        else:
-            raise SystemExit(f"no I/O cell within {BONDPAD_GAP_LIMIT} um of the bond pad at {bond}")
-    for number in BONDPAD_LAYERS:
-        shapes = top.shapes(layout.layer(number, 0))
-        for box in bridges:
-            shapes.insert(box)
-    step(f"bridged {len(bridges)} bond pads to their I/O cells")
 
 
 def fill_cell(layout, name, layer, datatype, width, height):
@@ -285,8 +251,6 @@ def main():
     step("merging the DEF with the cell layouts")
     layout = merge(arguments.build, arguments.top, technology_file)
     top = layout.cell(arguments.top)
-    step("bridging the bond pads")
-    bridge_bondpads(layout, top)
     step("adding the seal ring")
     add_sealring(layout, top, arguments.build)
     if not arguments.no_fill:

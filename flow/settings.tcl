@@ -46,7 +46,7 @@ set sealring_offset 70.0
 set core_ring_space 40.0
 # Gap between each bond pad and its I/O cell. The I/O cell's pad stub is
 # 3 um long, and the kit recommends that pad metal leave the passivation
-# opening for at least 7 um (Pad.fR): the stream-out bridges the gap with
+# opening for at least 7 um (Pad.fR): the floorplan bridges the gap with
 # metal on Metal2 to TopMetal2, which makes the exit 8 um.
 set bondpad_exit 5.0
 set macro_halo 20.0
