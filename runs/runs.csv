@@ -21,3 +21,8 @@ b07_second_pass,576fc03,global route,-0.002,-0.007,-0.094,0,,1497228,91316
 b07_second_pass,576fc03,detailed route,-0.491,-1.369,-0.125,,0,1511003,92306
 b07_second_pass,576fc03,final extracted after clock ECO,-1.922,-35.537,-0.616,,0,1511003,92306
 b07_second_pass,a5232ad,timing ECO and final extracted,-0.282,-1.699,0.046,,0,1512132,92394
+b08_third_pass,c2a5cf2,detailed placement,0.016,0.000,,,,1356696,83895
+b08_third_pass,c2a5cf2,global route,-0.404,-0.404,-0.383,0,,1515222,92826
+b08_third_pass,c2a5cf2,detailed route,-0.273,-0.279,-0.195,,0,1525571,93651
+b08_third_pass,a5232ad,routed extracted,-2.521,-29.874,0.011,,0,1525571,93651
+b08_third_pass,a5232ad,timing ECO and final extracted,-0.231,-0.634,-0.087,,0,1526411,93709
