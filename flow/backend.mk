@@ -77,7 +77,7 @@ $(ROUTE_DB): $(BUILD)/5_2_route.sha
 
 # Extract the routed wires
 $(BUILD)/5_2_route_spef.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/extract.tcl $(BACKEND_TCL))
+	$(call stamp,$(ROUTE_DB) flow/extract.tcl flow/extract_procs.tcl $(BACKEND_TCL))
 
 $(ROUTE_SPEF): $(BUILD)/5_2_route_spef.sha
 	$(call run_stage,5_2_extract,EXTRACT_DB=5_2_route.odb $(OPENROAD) flow/extract.tcl)
@@ -92,13 +92,13 @@ $(CLOCK_DB): $(BUILD)/5_3_clock.sha
 
 # Repair slew, capacitance, setup and hold on the extracted wires
 $(BUILD)/5_4_eco.sha: $(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) FORCE
-	$(call stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) flow/eco.tcl flow/clock_procs.tcl $(BACKEND_TCL) $(SDC))
+	$(call stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) flow/eco.tcl flow/clock_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(ECO_DB): $(BUILD)/5_4_eco.sha
 	$(call run_stage,5_4_eco,$(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/6_final.sha: $(ECO_DB) $(SRAM_FAST_LIB) FORCE
-	$(call stamp,$(ECO_DB) $(SRAM_FAST_LIB) flow/finish.tcl flow/final_report.tcl $(BACKEND_TCL) $(SDC))
+	$(call stamp,$(ECO_DB) $(SRAM_FAST_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(FINAL_DB): $(BUILD)/6_final.sha
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)

@@ -12,13 +12,25 @@ source flow/clock_procs.tcl
 # their loads that no earlier stage saw.
 set eco_slew_margin 10
 set eco_cap_margin 10
+set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 
+set eco_sram_slew 0.50
+set eco_sram_buffer sg13g2_buf_4
+
+# Clock gate moves. In run b08 the ECO moved eight gates by up to 441 um,
+# and the sign-off then found 18 clock pins over the 150 ps slew limit at
+# the typical corner, the worst 483 ps, where the tree estimate of run b09
+# has no clock pin over 200 ps at the slow corner. The moves brought the
+# skew to 0.885 ns, still over the 0.6 ns target, so they are off until a
+# move also buffers its long wire.
+set eco_move_gates 0
 set eco_gate_window 0.15
 set eco_gate_radius 450.0
 
 set clock_tree_built 1
-read_scenes 1 $out_dir/5_2_route.spef
+source flow/extract_procs.tcl
+read_corner_scenes 5_2_route 1
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
@@ -51,7 +63,7 @@ set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set tree [tree_nets]
 set clock_move_radius $eco_gate_radius
 set gates_moved 0
-foreach gate [instances_of sg13g2_slgcp_1] {
+foreach gate [expr {$eco_move_gates ? [instances_of sg13g2_slgcp_1] : {}}] {
   set clock_pin [$gate findITerm CLK]
   if {[clock_source $clock_pin] ne {clk 0}} {
     continue
@@ -80,7 +92,33 @@ puts "Moved $gates_moved clock gates"
 
 # Repair with the global router following every change
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -repair_tns 100
+
+# An SRAM input that a gate of one size drives, such as an o21ai_1 at an
+# address pin, keeps a slew over the macro's 0.6 ns limit, since
+# repair_design finds no larger cell and no wire long enough to buffer. On
+# the placed database of run b09, 30 address, data and self-test enable
+# pins stood at 0.54 to 0.79 ns. Put a buffer at the driver for each one.
+set sram_buffers 0
+foreach sram [instances_of $sram_master] {
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {[get_property $pin is_clock] || $slew eq "" || $slew < $eco_sram_slew} {
+      continue
+    }
+    set source [driver [$iterm getNet]]
+    lassign [[$source getBBox] ll] x y
+    insert_buffer -buffer_cell $eco_sram_buffer -load_pins [list $pin] \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_sram_buf_$sram_buffers -net_name eco_sram_net_$sram_buffers
+    incr sram_buffers
+  }
+}
+puts "Buffered $sram_buffers SRAM inputs"
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
@@ -134,7 +172,7 @@ if {[file exists $report_dir/eco_drc.rpt]} {
 }
 write_report eco.txt [concat \
   {"before, extracted"} $before \
-  [list "clock gates moved $gates_moved" "cells changed $changed" "nets routed again [dict size $touched]" \
+  [list "clock gates moved $gates_moved" "SRAM inputs buffered $sram_buffers" "cells changed $changed" "nets routed again [dict size $touched]" \
     "router markers $markers" "antenna rounds $rounds" "antenna violations [check_antennas]"] \
   [cell_lines]]
 

@@ -24,9 +24,7 @@ save_checkpoint 6_final.odb
 write_def $out_dir/6_final.def
 write_verilog -remove_cells [list {*}$filler_cells] $out_dir/6_final.v
 
-# Extract the routed wires for the final timing report, which reads the
-# SPEF in a session of its own because the extractor closes the file only
-# at exit
-define_process_corner -ext_model_index 0 $platform_dir/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $out_dir/6_final.spef
+# Extract the routed wires for the final timing report, one SPEF for each
+# corner
+source flow/extract_procs.tcl
+extract_corners 6_final
