@@ -4,6 +4,8 @@ BACKEND_TCL := $(FLOW_TCL) flow/backend_settings.tcl flow/backend_procs.tcl
 DESIGN_TOP := fieldfare_chip
 SRAM_FAST_LIB_NAME := RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 SRAM_FAST_LIB := $(BUILD)/kit/$(SRAM_FAST_LIB_NAME)
+SRAM_TYP_LIB_NAME := RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+SRAM_TYP_LIB := $(BUILD)/kit/$(SRAM_TYP_LIB_NAME)
 
 # Checkpoints, in flow order
 STITCH_DB := $(BUILD)/4_1_scan.odb
@@ -37,6 +39,16 @@ $(BUILD)/kit_fast.sha: FORCE
 $(SRAM_FAST_LIB): $(BUILD)/kit_fast.sha
 	@mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $(PLATFORM_DIR)/lib/$(SRAM_FAST_LIB_NAME) > $@
+	@grep -q 'max_capacitance  : "0.064"' $@ || { echo "SRAM Liberty changed, A_DOUT max_capacitance not found"; rm $@; exit 1; }
+
+# Run-time copy of the SRAM's typical Liberty, for the ECO and the final
+# report, with the same A_DOUT limit fixed
+$(BUILD)/kit_typ.sha: FORCE
+	$(call stamp,$(PLATFORM_DIR)/lib/$(SRAM_TYP_LIB_NAME))
+
+$(SRAM_TYP_LIB): $(BUILD)/kit_typ.sha
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $(PLATFORM_DIR)/lib/$(SRAM_TYP_LIB_NAME) > $@
 	@grep -q 'max_capacitance  : "0.064"' $@ || { echo "SRAM Liberty changed, A_DOUT max_capacitance not found"; rm $@; exit 1; }
 
 $(BUILD)/4_1_scan.sha: $(DPLACE_DB) FORCE
@@ -91,14 +103,14 @@ $(CLOCK_DB): $(BUILD)/5_3_clock.sha
 	$(call run_stage,5_3_clock,$(OPENROAD) flow/clock_eco.tcl)
 
 # Repair slew, capacitance, setup and hold on the extracted wires
-$(BUILD)/5_4_eco.sha: $(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) FORCE
-	$(call stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) flow/eco.tcl flow/clock_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+$(BUILD)/5_4_eco.sha: $(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/eco.tcl flow/clock_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(ECO_DB): $(BUILD)/5_4_eco.sha
 	$(call run_stage,5_4_eco,$(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/6_final.sha: $(ECO_DB) $(SRAM_FAST_LIB) FORCE
-	$(call stamp,$(ECO_DB) $(SRAM_FAST_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+$(BUILD)/6_final.sha: $(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(FINAL_DB): $(BUILD)/6_final.sha
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)

@@ -30,7 +30,7 @@ set eco_gate_radius 450.0
 
 set clock_tree_built 1
 source flow/extract_procs.tcl
-read_corner_scenes 5_2_route 1
+read_corner_scenes 5_2_route 1 1
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]

@@ -10,8 +10,18 @@
 set rc_scale_slow 1.11
 set rc_scale_fast 0.89
 
-# Extract the open database and write NAME.spef for the slow corner and
-# NAME_fast.spef for the fast one. The extractor closes a SPEF only at exit,
+# The typical corner, which the sign-off also times for hold: in run b08 it
+# found -0.020 ns there on scan inputs, at no corner that the flow timed.
+# The SRAM's typical Liberty has the same A_DOUT limit written in farads as
+# the others, so make writes a run-time copy of it too.
+set typ_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $::env(OUT_DIR)/kit/${sram_master}_typ_1p20V_25C.lib]
+
+# Extract the open database and write NAME.spef for the slow corner,
+# NAME_fast.spef for the fast one and NAME_typ.spef, at nominal, for the
+# typical one. The extractor closes a SPEF only at exit,
 # so timing reads them in a session of its own.
 proc extract_corners {name} {
   define_process_corner -ext_model_index 0 $::platform_dir/IHP_rcx_patterns.rules
@@ -22,15 +32,19 @@ proc extract_corners {name} {
   set fast [expr {$::rc_scale_fast / $::rc_scale_slow}]
   adjust_rc -res_factor $fast -cc_factor $fast -gndc_factor $fast
   write_spef $::out_dir/${name}_fast.spef
+  set typ [expr {1.0 / $::rc_scale_fast}]
+  adjust_rc -res_factor $typ -cc_factor $typ -gndc_factor $typ
+  write_spef $::out_dir/${name}_typ.spef
 }
 
 # Read every mode of hold repair at both corners, each corner with its own
 # SPEF from extract_corners. Every mode's constraints are read before the
 # first scene is defined, because a scene defined between two read_sdc calls
 # binds to the next mode read. With free set, a mode "free" at the slow
-# corner joins them: see free_mode_sdc.
-proc read_corner_scenes {name {free 0}} {
-  foreach lib $::fast_libs {
+# corner joins them: see free_mode_sdc. With typ set, every mode is read at
+# the typical corner too.
+proc read_corner_scenes {name {free 0} {typ 0}} {
+  foreach lib [concat $::fast_libs [expr {$typ ? $::typ_libs : {}}]] {
     read_liberty $lib
   }
   foreach mode $::hold_modes {
@@ -41,9 +55,15 @@ proc read_corner_scenes {name {free 0}} {
   }
   read_spef -name slow $::out_dir/$name.spef
   read_spef -name fast $::out_dir/${name}_fast.spef
+  if {$typ} {
+    read_spef -name typ $::out_dir/${name}_typ.spef
+  }
   foreach mode $::hold_modes {
     define_scene ${mode}_slow -mode $mode -liberty $::slow_libs -spef slow
     define_scene ${mode}_fast -mode $mode -liberty $::fast_libs -spef fast
+    if {$typ} {
+      define_scene ${mode}_typ -mode $mode -liberty $::typ_libs -spef typ
+    }
   }
   if {$free} {
     define_scene free_slow -mode free -liberty $::slow_libs -spef slow
