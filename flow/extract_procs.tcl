@@ -26,15 +26,13 @@ set typ_libs [list \
 proc extract_corners {name} {
   define_process_corner -ext_model_index 0 $::platform_dir/IHP_rcx_patterns.rules
   extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
-  set slow $::rc_scale_slow
-  adjust_rc -res_factor $slow -cc_factor $slow -gndc_factor $slow
-  write_spef $::out_dir/$name.spef
-  set fast [expr {$::rc_scale_fast / $::rc_scale_slow}]
-  adjust_rc -res_factor $fast -cc_factor $fast -gndc_factor $fast
-  write_spef $::out_dir/${name}_fast.spef
-  set typ [expr {1.0 / $::rc_scale_fast}]
-  adjust_rc -res_factor $typ -cc_factor $typ -gndc_factor $typ
-  write_spef $::out_dir/${name}_typ.spef
+  foreach {suffix scale} [list "" $::rc_scale_slow _fast $::rc_scale_fast _typ 1.0] {
+    # Each adjust_rc scales the extracted values, not the last adjusted ones
+    # (run b09: 1.11, then 0.8018, then 1.1236 gave 1.11, 0.8018 and 1.1236
+    # times the nominal total capacitance of a net)
+    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+    write_spef $::out_dir/$name$suffix.spef
+  }
 }
 
 # Read every mode of hold repair at both corners, each corner with its own
