@@ -25,19 +25,25 @@ EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_c
 # Narrow strips along the routing direction then fill the gaps between
 # wires that the squares leave, and squares of the minimum width the short
 # gaps after them. The centre band's Metal2 and Metal3 came to 22.4% and
-# 24.4% in 800 um windows in run b06, against 25%. The front-end fill keeps
-# clear of every cell outline instead.
+# 24.4% in 800 um windows in run b06, against 25%. Fill stands 0.42 um from
+# fill, the least that the kit's filler rules allow (M2Fil.b), and 0.45 um
+# from drawn metal (M2Fil.c: 0.42). On run b09's routed database, before
+# decap and filler cells, that took the lowest Metal2 window from 20.1% to
+# 21.5% against a pitch of 2.2 um and spaces of 0.6 um; the lowest windows
+# lie over the routed logic of the centre band, where the gaps between wires
+# are too narrow for a 1.0 um strip. The front-end fill keeps clear of every
+# cell outline instead.
 METAL_FILL = {
-    "Metal1": (8, 22, (1.6, 2.2), "horizontal", 0.45),
-    "Metal2": (10, 22, (1.6, 2.2), "vertical", 0.45),
-    "Metal3": (30, 22, (1.6, 2.2), "horizontal", 0.45),
-    "Metal4": (50, 22, (1.6, 2.2), "vertical", 0.45),
-    "Metal5": (67, 22, (1.6, 2.2), "horizontal", 0.45),
+    "Metal1": (8, 22, (1.6, 2.02), "horizontal", 0.45),
+    "Metal2": (10, 22, (1.6, 2.02), "vertical", 0.45),
+    "Metal3": (30, 22, (1.6, 2.02), "horizontal", 0.45),
+    "Metal4": (50, 22, (1.6, 2.02), "vertical", 0.45),
+    "Metal5": (67, 22, (1.6, 2.02), "horizontal", 0.45),
     "TopMetal1": (126, 22, (8.0, 12.0), "vertical", 3.0),
     "TopMetal2": (134, 22, (8.0, 12.0), "horizontal", 3.0),
 }
-STRIP = {"width": 1.0, "length": 5.0, "space": 0.6}
-PATCH = {"side": 1.0, "space": 0.6}
+STRIP = {"width": 1.0, "length": 5.0, "space": 0.42}
+PATCH = {"side": 1.0, "space": 0.42}
 TOP_STRIP = {"width": 5.0, "length": 10.0, "space": 3.0}
 
 ACTIV = (1, 0)
@@ -99,7 +105,13 @@ def add_sealring(layout, top, build):
     """Draw the seal ring on the die outline with the kit's own script, and place it in the top cell."""
     die = top.bbox()
     output = os.path.join(build, "sealring.gds")
-    environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=KLAYOUT_TECH)
+    # The kit's PCell library writes its preprocessed code under the
+    # temporary folder by fixed names and deletes it, so two KLayout runs
+    # at once can take each other's files (a seal ring failed so beside
+    # another stream-out): give this one a folder of its own
+    private = os.path.join(build, "tmp")
+    os.makedirs(private, exist_ok=True)
+    environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=KLAYOUT_TECH, TMPDIR=private)
     subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(KLAYOUT_TECH, "tech", "scripts", "sealring.py"),
                     "-rd", f"width={die.width() * layout.dbu}", "-rd", f"height={die.height() * layout.dbu}",
                     "-rd", f"output={output}"], check=True, env=environment)
@@ -158,7 +170,7 @@ def drawn_shapes(layout, top, number, datatype):
 def fill(layout, top):
     """Fill the metals clear of their shapes, and Activ and GatPoly clear of every cell."""
     um = 1 / layout.dbu
-    inner = db.Region(top.bbox()).sized(-int(SEALRING_CLEARANCE * um))
+    inner = db.Region(top.bbox()).sized(-round(SEALRING_CLEARANCE * um))
     pads = macro_boxes(top, r"sg13g2_(IOPad|Corner|Filler)|bondpad")
     bondpads = macro_boxes(top, r"bondpad")
     srams = macro_boxes(top, r"RM_IHPSG13")
@@ -167,7 +179,7 @@ def fill(layout, top):
 
     for name, (number, datatype, (side, pitch), direction, clearance) in METAL_FILL.items():
         started = time.time()
-        grow = int(clearance * um)
+        grow = round(clearance * um)
         keep_out = (drawn_shapes(layout, top, number, 0) + drawn_shapes(layout, top, number, 2)).sized(grow)
         keep_out += bondpads.sized(grow)
         if name == "Metal1":
@@ -192,15 +204,15 @@ def fill(layout, top):
             pattern = fill_cell(layout, f"fill_{name}_{kind}", number, datatype, width, height)
             box = db.DBox(0, 0, width, height).to_itype(layout.dbu)
             left = db.Region()
-            top.fill_region(free, pattern.cell_index(), box, db.Vector(int(step_x * um), 0), db.Vector(0, int(step_y * um)),
-                            None, left, db.Vector(int(space * um), int(space * um)), None, box)
+            top.fill_region(free, pattern.cell_index(), box, db.Vector(round(step_x * um), 0), db.Vector(0, round(step_y * um)),
+                            None, left, db.Vector(round(space * um), round(space * um)), None, box)
             free = left
         step(f"{name} filled in {time.time() - started:.0f} s")
 
     # Activ squares in rows, with a GatPoly bar in the gap above each row
     started = time.time()
     number, datatype, side, pitch = ACTIV_FILL
-    free = inner - cells.sized(int(CELL_CLEARANCE * um)) - pads
+    free = inner - cells.sized(round(CELL_CLEARANCE * um)) - pads
     row_pitch = side + 2 * CELL_CLEARANCE + GATPOLY_FILL[3]
     pattern = layout.create_cell("fill_Activ")
     pattern.shapes(layout.layer(number, datatype)).insert(db.DBox(0, 0, side, side))
