@@ -26,3 +26,8 @@ b08_third_pass,c2a5cf2,global route,-0.404,-0.404,-0.383,0,,1515222,92826
 b08_third_pass,c2a5cf2,detailed route,-0.273,-0.279,-0.195,,0,1525571,93651
 b08_third_pass,a5232ad,routed extracted,-2.521,-29.874,0.011,,0,1525571,93651
 b08_third_pass,a5232ad,timing ECO and final extracted,-0.231,-0.634,-0.087,,0,1526411,93709
+b09_fourth_pass,b3c2453,detailed placement,0.016,0.000,,,,1356696,83895
+b09_fourth_pass,b3c2453,global route,-0.404,-0.404,-0.383,0,,1515222,92826
+b09_fourth_pass,b3c2453,detailed route,-0.273,-0.279,-0.195,,0,1525571,93651
+b09_fourth_pass,96187fd,routed extracted at the sign-off's RC corners,-3.562,-71.414,0.016,,0,1525571,93651
+b09_fourth_pass,96187fd,timing ECO and final extracted,-0.559,-1.772,0.052,,0,1527652,93819

@@ -1,0 +1,186 @@
+Fourth pass, from an empty build folder to sign-off
+===================================================
+
+Stages: ``make route`` on commit b3c2453, then ``make gds`` and ``make
+signoff`` on the stages after routing as commit 96187fd has them (the
+commits between change only those stages), from an empty build folder, 8
+threads. Changes since b08: the supply bond pads joined to their nets with
+block pins, the bond pad bridges drawn in the database, extraction at the
+sign-off's RC corners (1.11 and 0.89 times nominal, and nominal for the
+typical corner), an ECO that repairs hold at the typical corner too, a
+functional mode without case analysis for slew and load repair of the test
+nets, buffers at SRAM inputs that single-size gates drive, no clock gate
+moves, and denser metal fill.
+
+Synthesis, placement, the tree, hold repair, global and detailed routing
+gave the same figures as b08 to the last digit (their inputs are the same).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - b09
+   * - Floorplan
+     - core, die (um square); utilization, routed estimate
+     - 2,388.96, 3,114.72; 48.4%, 52.8%
+   * - Placement
+     - cells, setup WNS func slow (ns)
+     - 83,895, +0.016
+   * - Clock tree
+     - clk insertion / skew after balancing, placement estimate (ns)
+     - 3.757 / 0.791
+   * - Hold repair
+     - hold cells
+     - 0.90%
+   * - Global route
+     - overflow, setup WNS after repair (ns)
+     - 0, -0.404
+   * - Detailed route
+     - router markers, antenna violations after 3 rounds
+     - 0, 0
+   * - Extracted, routed, at the sign-off's RC corners
+     - setup WNS / TNS slow; hold WNS fast, typical (ns)
+     - -3.562 / -71.414; +0.016, +0.061
+   * - Timing ECO
+     - SRAM inputs buffered, cells changed, nets routed again
+     - 52, 510, 851
+   * - Timing ECO
+     - router markers, antenna violations after 2 rounds
+     - 0, 0
+   * - Final, extracted
+     - setup WNS / TNS slow (ns)
+     - -0.559 / -1.772, 5 endpoints, all ``tmpl_rd_data``
+   * - Final, extracted
+     - hold WNS slow, typical, fast (ns)
+     - +0.137, +0.095, +0.052
+   * - Final, extracted
+     - clk insertion / skew (ns)
+     - 3.388 / 0.958
+   * - Final, extracted
+     - pix_clk, jtag_tck insertion / skew (ns)
+     - 2.040 / 0.447, 1.029 / 0.051
+   * - Final
+     - cells without fill and decap, hold cells
+     - 93,819, 1.35% (ECO report)
+   * - GDS
+     - whole-die density of Activ, GatPoly, Metal1 to Metal5 (stream-out estimate)
+     - 38.4%, 16.1%, 48.7%, 40.9%, 46.6%, 51.6%, 49.0%
+
+Stage times: synthesis 2 minutes, placement 10, chain stitching 2, tree 3,
+hold repair 5, global routing 8, detailed routing 77, extraction 1, timing
+ECO 49, finishing and the final report 20, stream-out 12.
+
+Extraction at the sign-off's corners
+------------------------------------
+
+Run b08's flow timed nominal wires and read -0.231 ns where the sign-off
+read -0.983 ns on the same path. On the same routed database the slow
+corner at 1.11 times nominal RC read -3.562 ns before the ECO, against
+-2.521 ns at nominal in b08. The first extraction of this run chained the
+factors of ``adjust_rc``, which scales the extracted values each time, and
+wrote the fast SPEF at 0.80 and the typical one at 1.12 times nominal; the
+ECO was stopped three minutes in and run again on SPEFs with one factor
+each (commit a33b4eb), checked on one net's total capacitance.
+
+The ECO
+-------
+
+Freed of case analysis, the test_mode nets showed 4.16 ns of slew against
+2.51 ns on the placed database (the tree stage frees test_mode for its own
+repair, but no later stage did). With that mode among its scenes, the
+ECO's repair_design mended 141 nets with 46 buffers and 36 resized cells.
+52 SRAM inputs over 0.50 ns of slew got a buffer each; on the placed
+database such pins hung on o21ai_1 gates, self-test enable buffers and
+data registers. Setup and hold
+repair met every scene in the ECO's own session (setup +0.056 ns, hold
++0.051 ns on global-route estimates for the changed nets).
+
+After detailed routing of the 851 changed nets, five endpoints of the
+template read data miss by up to 0.559 ns. The worst path
+(``u_tmpl3`` ``dout_q[11]`` to ``tmpl_rd_data[11]``, report_checks on the
+final SPEF):
+
+- the launching collar register is clocked at 3.543 ns, the capturing one
+  at 2.657 ns, 0.70 ns of skew after reconvergence;
+- on the way, an inv_2 drives 0.224 pF (0.71 ns slew), a buf_4 0.521 pF
+  (1.14 ns at the next input), an o21ai_1 takes 1.245 ns, and a nand2_2
+  drives 0.434 pF to the register with 2.15 ns of slew (1.887 ns of delay
+  and a setup time of 0.738 ns). Each slew is under the 2.51 ns limit, so
+  no repair counts it.
+
+The path from the SRAM to the collar register has 0.646 ns of slack at
+the worst collar (``u_tmpl2`` ``dout_q[0]``), so the collar's clock can
+come earlier by less than the 0.70 ns that the read path lacks.
+
+Slew and load after the ECO
+---------------------------
+
+The ECO's repair_design ran with ``EST-0027 no estimated parasitics.
+Using wire load models``: the nets that it created or changed had no wire
+estimate, so it sized their new buffers as if their wires were free. In
+the sign-off, the worst slew and load misses sit on such buffers: a
+sg13g2_buf_1 (``fanout40767``) drives the test_mode net to nine loads over
+1.2 mm (4.49 ns at ``fanout38583/A`` and the scan-out gates, against
+2.51 ns), buf_1 cells drive 350 to 450 um of wire to SRAM data inputs
+(``A_DIN[47]`` of ``u_roi1`` at 1.056 ns against 0.595 ns), and
+``wire40745`` carries 504 fF against 300 fF. The same cause explains why
+the ECO's session read +0.056 ns of setup and the routed result -0.559 ns:
+repair_timing judged its new wires free too.
+
+Clock skew
+----------
+
+The project's clock check on the final SPEF (slow corner) reads an
+insertion of 3.388 ns and a skew of 0.958 ns over every sink, from the SRAM
+clock pin of ``u_roi0`` (2.430 ns) to ``u_tmpl2`` ``dout_q[59]`` (3.388 ns).
+The registers run from 2.563 to 3.388 ns with a median of 2.797 ns, and
+the SRAM clock pins from 2.430 to 3.008 ns. The latest registers are the
+template SRAM collars', the same registers that launch the failing read
+path. On the tree's placement estimate the latest were the image row
+buffers: the two row buffer gates of ``u_image`` (448 registers each) take
+their clock at 2.625 ns, and their subtrees add 0.72 to 0.89 ns. The clock
+gate moves of the ECO are off.
+
+Clock-pin slew at the typical corner is over 150 ps on 18 of 10,720 pins
+in the sign-off, the worst 484 ps at ``u_tmpl2`` ``dout_q[39]``, as in
+b08, although no clock gate moved this time: the b08 record and pending
+row laid it to the gate moves wrongly. The tree builder's net
+``clknet_8_125__leaf_clk_core_regs`` runs from its buf_16 below the SRAM
+strip (1,401, 1,984 um) to three leaf buffers and that register 500 um
+north between the template SRAMs, with 0.464 pF of wire (0.622 ns of slew
+at the register at the slow corner, on the final SPEF). The tree's
+placement estimate had no clock pin over 0.2 ns at the slow corner.
+
+Metal density
+-------------
+
+A window count on a stream-out of the routed database before decap and
+filler cells (800 um windows at a 400 um step, drawn metal and fill) gave
+a lowest Metal2 window of 20.1% with the fill of b08 and 21.5% with the
+fill of this run, and 23.4% on Metal3, over the routed logic of the centre
+band (y 800 to 2,000 um). The gaps between wires there are mostly narrower
+than the 1.84 um that a 1.0 um fill strip needs.
+
+What follows
+------------
+
+- The ECO: give repair_design and repair_timing wire estimates for the
+  nets that they change (global-route parasitics of the incremental
+  routing, or placement estimates scaled to the slow corner), and repeat
+  extraction and repair until the routed result meets what the session
+  saw.
+
+- The template read path: a tighter data slew limit in the constraints,
+  so that repair buffers the read mux's long nets, the SRAM clock pins at
+  their full lead of 0.6 ns, and the collar registers on an earlier branch
+  within the 0.646 ns that the SRAM path leaves.
+- Clock slew: buffer the tree nets that cross the SRAM strips near their
+  far loads once their routed wires are known, and keep registers off the
+  tree's upper nets.
+- Clock skew: bring the collar registers' leaves forward (this also serves
+  the read path), and split each row buffer gate into gates beside their
+  register groups, so that each subtree is one level shallower.
+- Metal2 and Metal3 density in the centre band: more Metal2 and Metal3
+  routing there (lower layer adjustments) or fill on free routing tracks
+  in drawn metal.
