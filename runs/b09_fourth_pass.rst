@@ -184,3 +184,87 @@ What follows
 - Metal2 and Metal3 density in the centre band: more Metal2 and Metal3
   routing there (lower layer adjustments) or fill on free routing tracks
   in drawn metal.
+
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run signoff/fieldfare.toml -j 8 --record``
+(signoff 1.6d) beside the project's checks, from 14:14. The sign-off's own
+lines, shortened:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench, antenna, placement, equiv,
+         coverage, crossings, grid, parasitics, macros, corners,
+         constrained, exceptions, gatesim, sdc, power, ir, mutants, rtl
+   PASS  lvs          21 of 21 items passed
+   OPEN  electrical   17 of 37 items passed
+         fail slew/func/slow_1p08V_125C: 24 pins over; worst fanout38583/A
+              4.492 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 22 pins over; worst
+              wire40745/X 504.1 fF (at most 300)
+         fail slew/func/typ_1p20V_25C: 13 pins over; worst
+              u_core.u_roi1.u_sram.u_macro/A_DIN[47] 0.6215 ns (at most 0.476)
+   OPEN  slack        75 of 78 items passed
+         fail setup/func/slow_1p08V_125C: -0.50355 ns, u_core.u_tmpl3.dout_q[11]
+              to u_core.tmpl_rd_data[11]; 7 of 23581 endpoints miss, by
+              1.597 ns in all (capture and bist alike)
+   OPEN  clocks       34 of 38 items passed
+         fail slew/func/typ_1p20V_25C: 484.07 ps (at most 150),
+              u_core.u_tmpl2.dout_q[39]$_DFF_P_/CLK; 18 of 10720 pins over
+   OPEN  routing      4 of 5 items passed
+         fail top_layer: 44 nets above Metal5: clk on TopMetal2 at 430.000
+              100.000 um, ... and 39 more
+         note: IHP_rcx_patterns.rules is nominal only: max and min RC are
+              its capacitance times 1.12 and 0.88   (from corners)
+   (drc: one extra-rule run, extra0, had not ended after 2 hours 38
+   minutes when this record was written, goals and record had not
+   reported, and the command had not given its verdict)
+
+Worst slack by mode and corner, from the sign-off's timing reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow / typical / fast
+     - Hold slow / typical / fast
+   * - func
+     - -0.504 / +2.826 / +3.820
+     - +0.134 / +0.095 / +0.043
+   * - shift
+     - +18.267 / +21.724 / +22.784
+     - +0.134 / +0.095 / +0.043
+   * - capture
+     - -0.504 / +2.826 / +3.820
+     - +0.134 / +0.095 / +0.043
+   * - bist
+     - -0.504 / +2.826 / +3.820
+     - +0.134 / +0.095 / +0.043
+
+The kit's decks, read from their report files under
+``build/signoff/fieldfare/drc`` as they ended: the back-end, front-end,
+well and four of the five extra-rule runs found no marker; the density run found M2Fil.h in 7
+windows (21.570 to 24.613%) and M3Fil.h in 3 (23.511 to 23.633%), all over
+the centre band between x 400 and 2,800 um and y 800 and 2,000 um. Whole-die
+densities: Activ 35.17% (at least 35%), GatPoly 16.05%, Metal1 to Metal5
+38.73, 40.34, 46.25, 50.58 and 47.44%.
+
+The sign-off's power check gave 66.5 mW with the bench workload's
+activity, and its ir check a worst drop of 4.68 mV (0.39%) on VDD and
+3.49 mV (0.29%) on VSS, fed at the supply pads. The project's drop check,
+with the self-test's activity and the slow corner's SPEF, gave 164 mW and
+0.845% on VDD, 0.577% on VSS.
+
+Against b08: grid passes with the supply bond pads' block pins, the routing
+opens are gone with the bridges in the database, hold passes at every
+corner where b08 missed by 0.063 ns, setup improved from -0.983 to
+-0.504 ns, and LVS, rtl, ir and mutants, which b08's cut-off run had not
+reached, pass.
+
+The project's checks (``scripts/signoff.sh``, logs in
+``build/signoff-project``): netlist four-state simulation, scan shift,
+self-test and IDCODE, utilization, hold cells, chains and static drop
+pass; the clock check fails on skew (0.958 ns) and the layer check on the
+bond pad bridges. Every check's run on a bad input failed, as it must.

@@ -14,25 +14,26 @@ JTAG TAP and a March C- memory self-test.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed design of run b08, with the power grid and
+The picture shows the routed design of run b09, with the power grid and
 fill hidden: the template SRAM strips at the top and bottom, the ROI strip
 above the centre band, the logic between them and the pad ring.
 
 ## Status
 
-The chip has been rebuilt from an empty build folder by `make route` and
-`make signoff` (run b08) to a routed, filled and sealed GDS, and the
-sign-off was run on it until the machine stopped, before its verdict. It
-is not signed off. Figures below come from
-the runs named in the last column:
+The chip has been rebuilt from an empty build folder by `make route`,
+`make gds` and `make signoff` (run b09) to a routed, filled and sealed GDS,
+and the whole sign-off has been started on it. It is not signed off:
+when this was written, 2 hours 38 minutes into the run, one of the five
+extra-rule DRC runs had not ended, so drc, goals and record had not
+reported and the command had given no verdict; every other check had. Figures below come from the runs named
+in the last column:
 
-- b08: the flow on commit c2a5cf2 to detailed routing and on commit a5232ad
-  after it (the later commit adds only the stages after routing), with the
-  sign-off command and the project's checks of `make signoff`;
-- b06: the sign-off of the first pass (run b05, commit a054366), for
-  figures that b08 has not yet reproduced;
+- b09: the flow on commit b3c2453 to detailed routing and on commit
+  96187fd after it (the commits between change only the later stages),
+  with the sign-off command and the project's checks of `make signoff`;
 - bench, coverage and mutants: `signoff run --only lock,design,bench,coverage,mutants`
-  on commit e93c4db, the frozen RTL.
+  on commit e93c4db, the frozen RTL (b09's sign-off passed bench,
+  coverage and mutants again).
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,21 +41,21 @@ the runs named in the last column:
 | Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass, 31 s | e93c4db |
 | Line and branch coverage | 90% | 99.7% and 99.0% | e93c4db |
 | Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | e93c4db |
-| Instances after scan insertion | about 32,000 | 83,895 cells placed, 93,709 routed without fill and decap | b08 |
+| Instances after scan insertion | about 32,000 | 83,895 cells placed, 93,819 routed without fill and decap | b09 |
 | Lane count | 12 to 20 | 16 | specification, section Floorplan |
-| Setup, slow corner, extracted | no negative slack | -0.983 ns, 51 endpoints (func, capture, bist) in the sign-off; -0.231 ns in the flow's final report | b08 |
-| Hold, every mode and corner | no negative slack | -0.063 ns fast, -0.020 ns typical, on scan inputs | b08 |
-| Core utilization | 53% | 48.4% floorplan, 53.05% routed (cells and SRAMs over core) | b08 |
-| Core and die | derived | 2,388.96 um and 3,114.72 um square | b08 |
-| Scan chains | 8, within 2% | 1,322 to 1,323 flops, 6 lockup latches, shift simulated on the final netlist | b08 |
-| clk insertion and skew | at most 3.5 ns and 0.6 ns | 3.212 ns and 0.885 ns | b08 |
-| Hold cells | under 8% of cell area | 1.39% | b08 |
-| Global-route overflow, router markers | none | 0 and 0 | b08 |
-| Memory self-test on the final netlist | within 10,000 cycles | 5,132 cycles, all ten SRAMs pass, IDCODE 0x1F1E0001 | b08 |
-| No unknown output after reset, final netlist | none | none in 2,804 samples | b08 |
-| Static drop with the self-test's activity | at most 2% | 0.835% VDD, 0.565% VSS at 163 mW (project check) | b08 |
-| Signal routing layers | Metal1 to Metal5 | Metal2 to Metal5, ports on the bond pads' TopMetal2 | b06 |
-| Sign-off | SIGNOFF PASS | not signed off; the b08 run was cut off before its verdict: 18 checks pass, electrical, slack, clocks, grid and routing fail, and drc, lvs, ir, rtl, mutants, goals and record had not reported (record b08) | b08 |
+| Setup, slow corner, extracted | no negative slack | -0.504 ns, 7 endpoints of the template read data (func, capture, bist) in the sign-off; -0.559 ns in the flow's final report | b09 |
+| Hold, every mode and corner | no negative slack | met in every mode at the slow, typical and fast corners (sign-off); +0.052 ns fast in the flow's final report | b09 |
+| Core utilization | 53% | 48.4% floorplan, 53.07% routed (cells and SRAMs over core) | b09 |
+| Core and die | derived | 2,388.96 um and 3,114.72 um square | b09 |
+| Scan chains | 8, within 2% | 1,322 to 1,323 flops (0.08%), 6 lockup latches, shift simulated on the final netlist | b09 |
+| clk insertion and skew | at most 3.5 ns and 0.6 ns | 3.388 ns and 0.958 ns | b09 |
+| Hold cells | under 8% of cell area | 1.37% | b09 |
+| Global-route overflow, router markers | none | 0 and 0 (routing, ECO and finishing) | b09 |
+| Memory self-test on the final netlist | within 10,000 cycles | 5,132 cycles, all ten SRAMs pass, IDCODE 0x1F1E0001 | b09 |
+| No unknown output after reset, final netlist | none | none in 2,804 samples | b09 |
+| Static drop with the self-test's activity | at most 2% | 0.845% VDD, 0.577% VSS at 164 mW with the self-test's activity (project check); 0.39% VDD, 0.29% VSS at 66.5 mW with the bench workload (sign-off) | b09 |
+| Signal routing layers | Metal1 to Metal5 | Metal2 to Metal5 in the core; 44 signal nets reach TopMetal2 at their bond pads, by ports and the bridges from the I/O cells | b09 |
+| Sign-off | SIGNOFF PASS | no verdict yet (one extra-rule DRC run still going, goals and record to follow); electrical, slack, clocks and routing (a tool row) fail and stand in `signoff/pending`, drc has Metal2 and Metal3 density misses, and every other check that reported passes | b09 |
 
 Closed:
 
@@ -65,7 +66,14 @@ Closed:
   nothing that the pins can show, as `tb/README.rst` explains.
 - The flow from synthesis to a routed, filled and sealed GDS, with a timing
   ECO on the extracted wires, and `make signoff`, which rebuilds the chip
-  and runs the sign-off command with the project's own checks.
+  and runs the sign-off command with the project's own checks. The back
+  end extracts one SPEF for each corner, scaled from the platform's
+  nominal rules by 1.11 (slow), 0.89 (fast) and 1.0 (typical); the
+  sign-off scales capacitance by 1.12 and 0.88, and in run b09 the flow's
+  final setup figure lay 0.055 ns below the sign-off's.
+- Hold in every mode at the slow, typical and fast corners, LVS, the
+  power grid, static drop, equivalence and the comparison of the final
+  netlist with the RTL pass the sign-off in run b09.
 - Synthesis keeps the register names of the RTL's arrays, so that the
   sign-off's comparison of the final netlist with the RTL pairs every
   register.
@@ -78,25 +86,31 @@ a failing test.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup misses by 0.983 ns at the slow corner in the sign-off on the
-  template read data, against 0.231 ns in the flow's final report, which
-  timed nominal wires. Hold misses by 0.063 ns at the fast corner on scan
-  inputs.
-- The clk skew is 0.885 ns against 0.6 ns, from the SRAM clock pins to
-  the template SRAM collars' registers; 18 clock pins are over the 150 ps
-  slew limit at the typical corner.
-- Slew on the clock gates' scan-enable nets, which only test_mode drives,
-  and on some SRAM address and enable pins.
-- Metal2 and Metal3 density in windows over the centre band.
-- The grid and routing misses of b08 (supply bond pads without block
-  pins, bond pad bridges only in the GDS) are fixed at commits 2a224f6 and
-  b3c2453 and wait for the next pass.
-- The sign-off's routing check counts the ports on the bond pads'
-  TopMetal2 as wires above Metal5. This stands in `signoff/pending` as a
-  tool row, and `scripts/check_layers.py` stands in for it.
+- Setup misses by 0.504 ns at the slow corner on seven endpoints of the
+  template read data. The collar registers that launch the path are
+  clocked 0.70 ns after the register that takes it, and the read mux
+  drives long nets with slews up to 2.15 ns, each under the 2.51 ns limit.
+- Slew and load limits are broken on buffers that the timing ECO added
+  without wire estimates: the test_mode net at 4.49 ns, SRAM data inputs
+  at up to 1.06 ns against 0.595 ns, and loads up to 504 fF against 300 fF.
+- The clk skew is 0.958 ns against 0.6 ns, from the SRAM clock pins to the
+  template SRAM collars' registers, and 18 clock pins are over the 150 ps
+  slew limit at the typical corner, on a tree net that crosses the
+  template SRAM strip.
+- Metal2 and Metal3 density is under 25% in ten 800 um windows over the
+  centre band's routed logic (M2Fil.h, M3Fil.h). The back-end, front-end and well decks and four of the five extra-rule runs found no other marker; the fifth had not ended.
+- The sign-off's routing check counts the 44 signal nets' shapes at their
+  bond pads on TopMetal1 and TopMetal2 as wires above Metal5. This stands
+  in `signoff/pending` as a tool row. `scripts/check_layers.py`, which
+  stands in for it, finds every routed signal wire on Metal2 to Metal5 but
+  fails on the bond pad bridges, which the floorplan now draws in the
+  database, since it has no rule for them yet.
 - The instance count is nearly three times the requirements' estimate of
   32,000. The specification's Floorplan section explains why LANES stays
   at 16.
+
+Run b09's record (`runs/b09_fourth_pass.rst`) traces each of these to its
+cause and lists what the next pass changes.
 
 ## Using it
 
@@ -116,11 +130,13 @@ the IHP SG13G2 kit at `$PDK_ROOT` with the OpenROAD platform files at
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets. |
 | `make cases` | Regenerates `tests/cases` from the reference model. |
 
-`make ci` took 25 minutes from a clean clone of commit 1660429 with an empty
-`HOME` on 15 cores, with '5 passed, 0 failed', over the 20 minutes aimed at.
-Run b05 took 3.6 hours from an empty build folder to the GDS, 2.2 of them
-in detailed routing, and the sign-off of run b06 took over 1.6 hours, most
-of it in the DRC decks. `build/` holds every result and can
+`make ci` gave '5 passed, 0 failed' from a clean clone with an empty
+`HOME` on 15 cores in 18.5 minutes on commit b3c2453, and in 25 minutes on
+commit de2d55f with a sign-off running beside it. Run b09 took 2.0
+hours from an empty build folder to the end of detailed routing (77 minutes
+of it in detailed routing), 1.4 hours more to the GDS (49 minutes in the
+timing ECO), and its sign-off ran over 2 hours 38 minutes, most of it in the DRC decks.
+`build/` holds every result and can
 be deleted; make rebuilds each stage when the content of its inputs changes.
 
 ## Layout of the repository
