@@ -17,6 +17,8 @@ ROUTE_DB := $(BUILD)/5_2_route.odb
 ROUTE_SPEF := $(BUILD)/5_2_route.spef
 CLOCK_DB := $(BUILD)/5_3_clock.odb
 ECO_DB := $(BUILD)/5_4_eco.odb
+ECO_SPEF := $(BUILD)/5_4_eco.spef
+ECO2_DB := $(BUILD)/5_5_eco.odb
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_GDS := $(BUILD)/6_final.gds
 
@@ -27,7 +29,7 @@ cts: $(HOLD_DB)
 global-route: $(GRT_DB)
 route: $(ROUTE_DB)
 clock-eco: $(CLOCK_DB)
-eco: $(ECO_DB)
+eco: $(ECO2_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -107,10 +109,23 @@ $(BUILD)/5_4_eco.sha: $(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB)
 	$(call stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/eco.tcl flow/clock_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(ECO_DB): $(BUILD)/5_4_eco.sha
-	$(call run_stage,5_4_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_4_eco,ECO_IN=5_2_route ECO_OUT=5_4_eco $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/6_final.sha: $(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
-	$(call stamp,$(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+# The second round, on the first round's extracted wires
+$(BUILD)/5_4_eco_spef.sha: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) flow/extract.tcl flow/extract_procs.tcl $(BACKEND_TCL))
+
+$(ECO_SPEF): $(BUILD)/5_4_eco_spef.sha
+	$(call run_stage,5_4_extract,EXTRACT_DB=5_4_eco.odb $(OPENROAD) flow/extract.tcl)
+
+$(BUILD)/5_5_eco.sha: $(ECO_DB) $(ECO_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(ECO_DB) $(ECO_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/eco.tcl flow/clock_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+
+$(ECO2_DB): $(BUILD)/5_5_eco.sha
+	$(call run_stage,5_5_eco,ECO_IN=5_4_eco ECO_OUT=5_5_eco $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/6_final.sha: $(ECO2_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(ECO2_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(FINAL_DB): $(BUILD)/6_final.sha
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)

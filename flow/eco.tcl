@@ -3,7 +3,17 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/backend_procs.tcl
-open_checkpoint 5_2_route.odb
+
+# The ECO runs in rounds, each on the extracted wires of the last. The
+# resizer gives a net that it creates or changes no wire (EST-0027, "no
+# estimated parasitics"), since the session times the extracted SPEFs: in
+# run b09 the one round read +0.056 ns of setup in its own session and
+# -0.559 ns once routed and extracted, and left sg13g2_buf_1 cells driving
+# up to 1.2 mm of wire. The second round sees those wires and resizes or
+# buffers their drivers, and its own few changes are small.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_4_eco"}]
+open_checkpoint $eco_in.odb
 source flow/clock_procs.tcl
 
 # Repair slew, capacitance, setup and hold on the extracted wires of the
@@ -18,6 +28,20 @@ set eco_hold_margin 0.05
 set eco_sram_slew 0.50
 set eco_sram_buffer sg13g2_buf_4
 
+# Slew target of the ECO's repair, under the Liberty's 2.51 ns. In run b09
+# the template read path missed by 0.559 ns after the ECO with no net over
+# its limit: its last net carried 2.15 ns of slew into the register, which
+# cost 1.887 ns of delay and a setup time of 0.738 ns. On the final database
+# of b09, 766 pins stood over 1.5 ns, 1,859 over 1.2 and 3,313 over 1.0 at
+# the slow corner; 1.5 ns keeps the ECO to the worst of them. It holds in
+# the ECO's session only, not in the constraints.
+set eco_data_slew 1.5
+
+# Clock pin slew at the slow corner above which a tree net is split. The
+# sign-off's limit is 150 ps at the typical corner, where run b09's worst pin
+# read 484 ps against 622 ps at the slow corner.
+set eco_clock_slew 0.18
+
 # Clock gate moves. In run b08 the ECO moved eight gates by up to 441 um,
 # and the sign-off then found 18 clock pins over the 150 ps slew limit at
 # the typical corner, the worst 483 ps, where the tree estimate of run b09
@@ -30,12 +54,16 @@ set eco_gate_radius 450.0
 
 set clock_tree_built 1
 source flow/extract_procs.tcl
-read_corner_scenes 5_2_route 1 1
+read_corner_scenes $eco_in 1 1
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach mode [concat $hold_modes free] {
+  set_mode $mode
+  set_max_transition $eco_data_slew [current_design]
 }
 set before [timing_lines]
 
@@ -90,6 +118,55 @@ foreach gate [expr {$eco_move_gates ? [instances_of sg13g2_slgcp_1] : {}}] {
 }
 puts "Moved $gates_moved clock gates"
 
+# Split the clock tree nets whose far loads see a slow edge. In run b09 the
+# sign-off found 18 clock pins over 150 ps of slew at the typical corner,
+# the worst 484 ps, on tree nets that the tree builder ran up to 500 um
+# from a buf_16 below the template SRAM strip to loads between the SRAMs,
+# where its placement estimate had no clock pin over 0.2 ns. A buffer of the
+# driver's size, halfway between the driver and the slow loads, takes those
+# loads and halves the wire that each stage drives.
+set clock_buffers 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set source [driver $net]
+  if {$source eq "NULL"} {
+    continue
+  }
+  set master [[$source getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    continue
+  }
+  set slow {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $eco_clock_slew} {
+      lappend slow $pin
+      lassign [[$iterm getBBox] ll] x y
+      set sum_x [expr {$sum_x + [microns $x]}]
+      set sum_y [expr {$sum_y + [microns $y]}]
+    }
+  }
+  if {[llength $slow] == 0} {
+    continue
+  }
+  lassign [[$source getBBox] ll] x y
+  set x [expr {([microns $x] + $sum_x / [llength $slow]) / 2}]
+  set y [expr {([microns $y] + $sum_y / [llength $slow]) / 2}]
+  puts [format "  %s: %d loads over %.3f ns, buffer at %.1f %.1f" [$net getName] [llength $slow] $eco_clock_slew $x $y]
+  insert_buffer -buffer_cell [$master getName] -load_pins $slow -location [list $x $y] \
+    -buffer_name ${eco_out}_clock_buf_$clock_buffers -net_name ${eco_out}_clock_net_$clock_buffers
+  incr clock_buffers
+}
+puts "Split $clock_buffers clock nets"
+
 # Repair with the global router following every change
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
@@ -97,7 +174,9 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # address pin, keeps a slew over the macro's 0.6 ns limit, since
 # repair_design finds no larger cell and no wire long enough to buffer. On
 # the placed database of run b09, 30 address, data and self-test enable
-# pins stood at 0.54 to 0.79 ns. Put a buffer at the driver for each one.
+# pins stood at 0.54 to 0.79 ns. Put a buffer at the driver for each one,
+# or beside the pin where the driver is a buffer already, whose wire is then
+# what the slew is made of.
 set sram_buffers 0
 foreach sram [instances_of $sram_master] {
   foreach iterm [$sram getITerms] {
@@ -110,10 +189,14 @@ foreach sram [instances_of $sram_master] {
       continue
     }
     set source [driver [$iterm getNet]]
-    lassign [[$source getBBox] ll] x y
+    set place $source
+    if {[string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} {
+      set place $iterm
+    }
+    lassign [[$place getBBox] ll] x y
     insert_buffer -buffer_cell $eco_sram_buffer -load_pins [list $pin] \
       -location [list [microns $x] [microns $y]] \
-      -buffer_name eco_sram_buf_$sram_buffers -net_name eco_sram_net_$sram_buffers
+      -buffer_name ${eco_out}_sram_buf_$sram_buffers -net_name ${eco_out}_sram_net_$sram_buffers
     incr sram_buffers
   }
 }
@@ -148,7 +231,7 @@ foreach net [dict values $touched] {
 puts "Changed $changed cells, routing [dict size $touched] nets again"
 global_connect
 global_route -end_incremental
-set route_args [list -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set route_args [list -output_drc $report_dir/${eco_out}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # Repair the antennas that the new wires show
@@ -158,11 +241,11 @@ while {[check_antennas] > 0 && $rounds < $antenna_iterations} {
   detailed_route {*}$route_args
   incr rounds
 }
-check_antennas -report_file $report_dir/eco_antennas.txt
+check_antennas -report_file $report_dir/${eco_out}_antennas.txt
 
 set markers 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set file [open $report_dir/eco_drc.rpt]
+if {[file exists $report_dir/${eco_out}_drc.rpt]} {
+  set file [open $report_dir/${eco_out}_drc.rpt]
   foreach line [split [read $file] "\n"] {
     if {[string match "violation type:*" $line]} {
       incr markers
@@ -170,10 +253,10 @@ if {[file exists $report_dir/eco_drc.rpt]} {
   }
   close $file
 }
-write_report eco.txt [concat \
+write_report $eco_out.txt [concat \
   {"before, extracted"} $before \
-  [list "clock gates moved $gates_moved" "SRAM inputs buffered $sram_buffers" "cells changed $changed" "nets routed again [dict size $touched]" \
+  [list "clock gates moved $gates_moved" "clock nets split $clock_buffers" "SRAM inputs buffered $sram_buffers" "cells changed $changed" "nets routed again [dict size $touched]" \
     "router markers $markers" "antenna rounds $rounds" "antenna violations [check_antennas]"] \
   [cell_lines]]
 
-save_checkpoint 5_4_eco.odb
+save_checkpoint $eco_out.odb
