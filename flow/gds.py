@@ -46,6 +46,20 @@ STRIP = {"width": 1.0, "length": 5.0, "space": 0.42}
 PATCH = {"side": 1.0, "space": 0.42}
 TOP_STRIP = {"width": 5.0, "length": 10.0, "space": 3.0}
 
+# Dummy metal on the drawing layer, in the gaps between routed wires that
+# are too narrow for filler, since the filler rules want 1.0 um of width and
+# 0.42 um of space (M2Fil.a1, M2Fil.b and M2Fil.c). Run b09's sign-off found
+# Metal2 at 21.57 to 24.61% in 7 windows of 800 um over the centre band's
+# routed logic (M2Fil.h) and Metal3 at 23.51 to 23.63% in 3 (M3Fil.h),
+# against 25%. Each piece is 0.2 um wide (Mn.a) along the routing
+# direction, at least 0.8 um long so that its area passes 0.144 um2 (Mn.d),
+# 0.25 um from drawn metal (Mn.b 0.21, and Mn.e 0.24 beside wide lines),
+# 0.21 um from the next piece (Mn.b) and 0.45 um from filler (MnFil.c 0.42).
+# The longest pieces go first, to keep the count of shapes down.
+DUMMY_LAYERS = ("Metal2", "Metal3")
+DUMMY = {"width": 0.2, "lengths": (10.0, 2.0, 0.8), "space": 0.21, "drawn_space": 0.25, "fill_space": 0.45,
+         "across": 0.48}
+
 ACTIV = (1, 0)
 ACTIV_FILL = (1, 22, 3.4, 5.0)
 GATPOLY = (5, 0)
@@ -167,6 +181,76 @@ def drawn_shapes(layout, top, number, datatype):
     return db.Region(shapes)
 
 
+def dummy_metal(layout, top, name, number, direction, inner, blocks):
+    """Dummy pieces of drawn metal in the gaps between wires; see DUMMY_LAYERS."""
+    started = time.time()
+    um = 1 / layout.dbu
+    drawn = drawn_shapes(layout, top, number, 0) + drawn_shapes(layout, top, number, 2)
+    filler = db.Region(top.begin_shapes_rec(layout.layer(number, 22)))
+    free = (inner - drawn.sized(round(DUMMY["drawn_space"] * um)) - filler.sized(round(DUMMY["fill_space"] * um))
+            - blocks.sized(round(DUMMY["fill_space"] * um)))
+    count = 0
+    for length in DUMMY["lengths"]:
+        size = (DUMMY["width"], length) if direction == "vertical" else (length, DUMMY["width"])
+        steps = (DUMMY["across"], length + DUMMY["space"]) if direction == "vertical" else (length + DUMMY["space"], DUMMY["across"])
+        pattern = fill_cell(layout, f"dummy_{name}_{length:g}", number, 0, *size)
+        box = db.DBox(0, 0, *size).to_itype(layout.dbu)
+        before = top.child_instances()
+        left = db.Region()
+        top.fill_region(free, pattern.cell_index(), box, db.Vector(round(steps[0] * um), 0), db.Vector(0, round(steps[1] * um)),
+                        None, left, db.Vector(round(DUMMY["space"] * um), round(DUMMY["space"] * um)), None, box)
+        count += top.child_instances() - before
+        free = left
+    step(f"{name} dummy metal: {count} placements in {time.time() - started:.0f} s")
+    shapes = top.begin_shapes_rec(layout.layer(number, 0))
+    shapes.unselect_all_cells()
+    shapes.select_cells(f"dummy_{name}_*")
+    dummy = db.Region(shapes)
+    problems = dummy_faults(dummy, drawn, filler, layout.dbu)
+    if problems:
+        sys.exit(f"{name} dummy metal breaks its own spacing: {'; '.join(problems)}")
+    step(f"{name} dummy metal checked against drawn metal and filler in {time.time() - started:.0f} s")
+
+
+def dummy_faults(dummy, drawn, filler, dbu):
+    """Faults of dummy pieces against the rules in DUMMY: width, area, space to each other, to drawn metal
+    and to filler. Empty when clean."""
+    um = 1 / dbu
+    checks = [
+        ("narrower than %g um" % DUMMY["width"], dummy.width_check(round(DUMMY["width"] * um))),
+        ("closer than %g um to each other" % DUMMY["space"], dummy.space_check(round(DUMMY["space"] * um))),
+        ("closer than 0.24 um to drawn metal", dummy.separation_check(drawn, round(0.24 * um))),
+        ("closer than 0.42 um to filler", dummy.separation_check(filler, round(0.42 * um))),
+    ]
+    problems = ["%d edge pairs %s" % (found.count(), what) for what, found in checks if not found.is_empty()]
+    small = dummy.with_area(None, round(0.144 * um * um), False)
+    if not small.is_empty():
+        problems.append("%d pieces under 0.144 um2" % small.count())
+    if not (dummy & drawn).is_empty():
+        problems.append("pieces on drawn metal")
+    return problems
+
+
+def dummy_selftest():
+    """The dummy metal check must pass a clean arrangement and fail each bad one."""
+    layout = db.Layout()
+    layout.dbu = 0.001
+    box = lambda *corners: db.Region(db.DBox(*corners).to_itype(layout.dbu))
+    drawn = box(0, 0, 0.2, 10)
+    filler = box(5, 0, 6, 5)
+    clean = box(0.45, 0, 0.65, 5) + box(0.45, 5.21, 0.65, 6.01)
+    cases = [("clean", clean, False), ("near drawn", box(0.3, 0, 0.5, 5), True),
+             ("near filler", box(4.7, 0, 4.9, 5), True), ("near each other", clean + box(0.8, 0, 1.0, 5), True),
+             ("small", box(2, 0, 2.2, 0.5), True), ("narrow", box(2, 0, 2.15, 5), True)]
+    failed = 0
+    for label, dummy, bad in cases:
+        problems = dummy_faults(dummy, drawn, filler, layout.dbu)
+        right = bool(problems) == bad
+        failed += not right
+        print(f"{'ok' if right else 'WRONG'} {label}: {'; '.join(problems) or 'clean'}")
+    sys.exit(1 if failed else 0)
+
+
 def fill(layout, top):
     """Fill the metals clear of their shapes, and Activ and GatPoly clear of every cell."""
     um = 1 / layout.dbu
@@ -208,6 +292,8 @@ def fill(layout, top):
                             None, left, db.Vector(round(space * um), round(space * um)), None, box)
             free = left
         step(f"{name} filled in {time.time() - started:.0f} s")
+        if name in DUMMY_LAYERS:
+            dummy_metal(layout, top, name, number, direction, inner, bondpads + srams)
 
     # Activ squares in rows, with a GatPoly bar in the gap above each row
     started = time.time()
@@ -253,10 +339,15 @@ def densities(layout, top):
 
 def main():
     parser = argparse.ArgumentParser(description="Stream the final database to GDS with seal ring and fill")
-    parser.add_argument("--build", required=True)
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--build")
+    parser.add_argument("--top")
     parser.add_argument("--no-fill", action="store_true")
+    parser.add_argument("--selftest-dummy", action="store_true", help="run the dummy metal check on small cases")
     arguments = parser.parse_args()
+    if arguments.selftest_dummy:
+        dummy_selftest()
+    if not (arguments.build and arguments.top):
+        parser.error("--build and --top are needed")
 
     step("writing the layer properties under the build folder")
     technology_file = write_technology(arguments.build)

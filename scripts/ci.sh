@@ -34,6 +34,7 @@ signoff run signoff/fieldfare.toml --only lock,design,bench,mutants -j 4 \
 function_pid=$!
 
 step model python3 model/test_ncc_model.py
+step fill-selftest python3 flow/gds.py --selftest-dummy
 step cases make cases-check
 step flow make -j 1 ci-flow
 step early signoff run signoff/fieldfare.toml --early build/fieldfare/3_2_dplace.odb -j 4 \
