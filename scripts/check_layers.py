@@ -89,6 +89,8 @@ def check(found):
         table(found["special_shapes"], found["layers"])
     else:
         print("  no special wires on signal nets")
+    print("  %d shapes above %s on %d nets lie on their bond pad bridge (I/O cell to bond pad), allowed"
+          % (found["bridge_shapes"], top, found["bridge_nets"]))
     high = found["high_special_wires"]
     if high:
         failures.append("signal nets with special wires above %s (%d): %s" % (top, len(high), offenders(high)))
@@ -128,9 +130,10 @@ def run(database, broken=None):
 
 
 def selftest(database):
-    """The check must fail on a TopMetal1 wire added to a signal net, and on a port pin moved off its pad."""
+    """The check must fail on a TopMetal1 wire added to a signal net, on a TopMetal1 special wire added away from
+    a net's bond pad bridge, and on a port pin moved off its pad."""
     results = []
-    for broken, reason in (("wire", "with wires above"), ("port", "on no bond pad")):
+    for broken, reason in (("wire", "with wires above"), ("special", "with special wires above"), ("port", "on no bond pad")):
         print("Selftest: checking the database with a planted %s fault" % broken)
         found, failures = run(database, broken)
         if not found["planted"]:

@@ -73,6 +73,22 @@ if {$break eq "wire"} {
   odb::dbBPin_destroy $old
   puts "Moved the pin of port [$bterm getName] by [um $dx] [um $dy] um"
   set planted "\{\"kind\": \"port\", \"name\": [quote [$bterm getName]]\}"
+} elseif {$break eq "special"} {
+  # Add a 10 um TopMetal1 special wire at the die's centre to the first
+  # signal net that has special wires, which are its bond pad bridge
+  foreach net [$block getNets] {
+    if {![is_supply $net] && [llength [$net getSWires]] > 0} {
+      break
+    }
+  }
+  set die [$block getDieArea]
+  set x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set width [expr {round(2 * $scale)}]
+  odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x $y [expr {$x + round(10 * $scale)}] [expr {$y + $width}] STRIPE
+  puts "Planted a TopMetal1 special wire on [$net getName]"
+  set planted "\{\"kind\": \"special\", \"name\": [quote [$net getName]]\}"
 } elseif {$break ne ""} {
   puts "Unknown break $break"
   exit 1
@@ -158,11 +174,62 @@ proc decode {net wire} {
   }
 }
 
+# Bridge zone of each net with a bond pad: the box around its bond pads and
+# the I/O cells whose pad pin it is. The floorplan draws each signal pad's
+# bridge from the I/O cell's pad pin to its bond pad as special wires, from
+# Metal2 to TopMetal2, as exit metal that the kit's bond pad needs.
+array set pads {}
+array set zones {}
+set pad_count 0
+proc widen {name box} {
+  global zones
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {![info exists zones($name)]} {
+    set zones($name) $corners
+    return
+  }
+  lassign $zones($name) x0 y0 x1 y1
+  lassign $corners a0 b0 a1 b1
+  set zones($name) [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "bondpad_70x70"} {
+    incr pad_count
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend pads([[$iterm getNet] getName]) $inst
+        widen [[$iterm getNet] getName] [$inst getBBox]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm pad]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [info exists zones([[$iterm getNet] getName])]} {
+    widen [[$iterm getNet] getName] [$inst getBBox]
+  }
+}
+
+proc in_zone {name x0 y0 x1 y1} {
+  global zones
+  if {![info exists zones($name)]} {
+    return 0
+  }
+  lassign $zones($name) a0 b0 a1 b1
+  return [expr {$x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1}]
+}
+
 # Decode every routed wire of the signal nets
 array set wire_shapes {}
 array set special_shapes {}
 array set offenders {}
 array set special_offenders {}
+array set bridge_nets {}
+set bridge_shapes 0
 set signal_nets 0
 set routed_nets 0
 set supply_nets 0
@@ -196,27 +263,17 @@ foreach net [$block getNets] {
       }
       incr special_shapes($layer_name)
       if {$above} {
-        lappend special_offenders([$net getName]) [list $layer_name [um [$sbox xMin]] [um [$sbox yMin]]]
+        if {[in_zone [$net getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+          incr bridge_shapes
+          set bridge_nets([$net getName]) 1
+        } else {
+          lappend special_offenders([$net getName]) [list $layer_name [um [$sbox xMin]] [um [$sbox yMin]]]
+        }
       }
     }
   }
 }
 puts "Decoded $routed_nets routed nets of $signal_nets signal nets"
-
-# Index the bond pads by net
-array set pads {}
-set pad_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "bondpad_70x70"} {
-    continue
-  }
-  incr pad_count
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend pads([[$iterm getNet] getName]) $inst
-    }
-  }
-}
 
 # Match every port shape above the top signal layer to a bond pad of its net
 set ports {}
@@ -286,6 +343,7 @@ puts $out "\{\"top_layer\": [quote [$top_layer getName]], \"layers\": \[[join $l
 puts $out "\"signal_nets\": $signal_nets, \"routed_nets\": $routed_nets, \"supply_nets\": $supply_nets,"
 puts $out "\"wire_shapes\": [counts wire_shapes], \"special_shapes\": [counts special_shapes],"
 puts $out "\"high_wires\": \[[join $wires {, }]\], \"high_special_wires\": \[[join $specials {, }]\],"
+puts $out "\"bridge_shapes\": $bridge_shapes, \"bridge_nets\": [array size bridge_nets],"
 puts $out "\"ports\": $port_count, \"low_port_shapes\": $low_port_shapes, \"bond_pads\": $pad_count,"
 puts $out "\"high_port_shapes\": \[[join $ports {, }]\], \"planted\": \[$planted\]\}"
 close $out

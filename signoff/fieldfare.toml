@@ -3,6 +3,10 @@
 include = "signoff/fieldfare.limits.toml"
 design = "design.json"
 
+# Twice every tool's time-out: in run b09 Magic's extraction for LVS took 31
+# of its 60 minutes, and the metal fill now adds dummy pieces of drawn metal
+patience = 2
+
 [vars]
 synth = "build/fieldfare/1_synth.v"
 odb = "build/fieldfare/6_final.odb"
@@ -42,6 +46,12 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# The kit's extra rules (its maximal deck) are left out, as a release of
+# over 10,000 cells leaves them out: one of its parts ran for over two hours
+# on this die, flat and on one thread. The sign-off prints this on every run.
+[decks]
+extra_rules = false
 
 # SRAMs
 [[macro]]
