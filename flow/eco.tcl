@@ -39,7 +39,13 @@ set eco_data_slew 1.5
 
 # Clock pin slew at the slow corner above which a tree net is split. The
 # sign-off's limit is 150 ps at the typical corner, where run b09's worst pin
-# read 484 ps against 622 ps at the slow corner.
+# read 484 ps against 622 ps at the slow corner. The split is off: in run
+# b10 it split 45 tree nets in the first round and 33 in the second, which
+# gave the far loads a stage more and their new nets no wire in the session
+# that repaired hold and setup. The final clk skew rose from 0.958 to
+# 1.337 ns and the insertion to 3.876 ns, setup fell from -0.559 to
+# -1.404 ns (capture mode) and hold to -0.063 ns at the fast corner.
+set eco_clock_split 0
 set eco_clock_slew 0.18
 
 # Clock gate moves. In run b08 the ECO moved eight gates by up to 441 um,
@@ -126,7 +132,7 @@ puts "Moved $gates_moved clock gates"
 # driver's size, halfway between the driver and the slow loads, takes those
 # loads and halves the wire that each stage drives.
 set clock_buffers 0
-foreach net [[block] getNets] {
+foreach net [expr {$eco_clock_split ? [[block] getNets] : {}}] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
