@@ -168,7 +168,7 @@ foreach net [expr {$eco_clock_split ? [[block] getNets] : {}}] {
   set y [expr {([microns $y] + $sum_y / [llength $slow]) / 2}]
   puts [format "  %s: %d loads over %.3f ns, buffer at %.1f %.1f" [$net getName] [llength $slow] $eco_clock_slew $x $y]
   insert_buffer -buffer_cell [$master getName] -load_pins $slow -location [list $x $y] \
-    -buffer_name ${eco_out}_clock_buf_$clock_buffers -net_name ${eco_out}_clock_net_$clock_buffers
+    -buffer_name eco_${eco_out}_clock_buf_$clock_buffers -net_name eco_${eco_out}_clock_net_$clock_buffers
   incr clock_buffers
 }
 puts "Split $clock_buffers clock nets"
@@ -202,7 +202,7 @@ foreach sram [instances_of $sram_master] {
     lassign [[$place getBBox] ll] x y
     insert_buffer -buffer_cell $eco_sram_buffer -load_pins [list $pin] \
       -location [list [microns $x] [microns $y]] \
-      -buffer_name ${eco_out}_sram_buf_$sram_buffers -net_name ${eco_out}_sram_net_$sram_buffers
+      -buffer_name eco_${eco_out}_sram_buf_$sram_buffers -net_name eco_${eco_out}_sram_net_$sram_buffers
     incr sram_buffers
   }
 }
