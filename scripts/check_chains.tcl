@@ -55,6 +55,10 @@ proc scan_port {net} {
   return ""
 }
 
+# The scan_out gate in any drive strength: the timing ECO may resize it (run
+# b10 made scan_out_gate_6 an and2_2)
+set scan_out_family "[regsub {_[0-9]+$} $scan_out_gate {}]_*"
+
 # Scan loads of a net, through buffers, delay cells and inverters: flop scan inputs,
 # lockup latch inputs, and scan_out pads through their test_mode gates
 proc scan_loads {net} {
@@ -75,7 +79,7 @@ proc scan_loads {net} {
         lappend found [list flop $inst]
       } elseif {$master eq $::lockup_cell && $pin eq "D"} {
         lappend found [list lockup $inst]
-      } elseif {$master eq $::scan_out_gate && [scan_port [[$inst findITerm X] getNet]] ne ""} {
+      } elseif {[string match $::scan_out_family $master] && [scan_port [[$inst findITerm X] getNet]] ne ""} {
         lappend found [list out [scan_port [[$inst findITerm X] getNet]]]
       } elseif {$master eq "sg13g2_IOPadOut16mA" && [string match {scan_out*} [[[$inst findITerm pad] getNet] getName]]} {
         lappend found [list out [[[$inst findITerm pad] getNet] getName]]
