@@ -268,3 +268,38 @@ The project's checks (``scripts/signoff.sh``, logs in
 self-test and IDCODE, utilization, hold cells, chains and static drop
 pass; the clock check fails on skew (0.958 ns) and the layer check on the
 bond pad bridges. Every check's run on a bad input failed, as it must.
+
+Sign-off without the extra rules
+--------------------------------
+
+The sign-off command was run again on b09's final database and GDS, with
+the stages unchanged, after run b09's record was written: ``signoff run
+signoff/fieldfare.toml -j 8`` with ``-D`` naming b09's files and ``--out``
+its own folder, and with the kit's extra rules left out
+(``decks.extra_rules = false``, as a release of over 10,000 cells has it;
+the sign-off notes this on every run). It ran for 74 minutes and gave a
+verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fieldfare (not signed off): 24 passed; failed: record;
+   open: routing, drc, slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults
+   OPEN  drc    3 of 5 items passed, 4445 s
+         fail rule/M2Fil.h: 7 of '5.18. M2Fil.h: Min. Metal2 and
+              Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip
+              area [%]: 25.00' at (800.00, 1600.00) ... and 4 more
+         fail rule/M3Fil.h: 3 of '5.18. M3Fil.h ...' at (1200.00, 1600.00),
+              (1600.00, 1600.00), (2000.00, 1600.00)
+   PASS  lvs    21 of 21 items passed, 3395 s
+   PASS  goals  2 of 2 items passed
+   ERROR record 0 of 1 items passed
+         error run: runs/signoff.csv has no row for fieldfare: run once
+         with --record, and commit it
+
+The record check failed because this run was started without
+``--record`` (``make signoff`` passes it); every other check that failed
+is on the pending list, with the same figures as above. The main deck found
+no marker, so the density rules are the only DRC misses of b09. The
+routing check's top-layer item failed as before on the bond pads' shapes,
+so its row stays a tool row.

@@ -31,3 +31,7 @@ b09_fourth_pass,b3c2453,global route,-0.404,-0.404,-0.383,0,,1515222,92826
 b09_fourth_pass,b3c2453,detailed route,-0.273,-0.279,-0.195,,0,1525571,93651
 b09_fourth_pass,96187fd,routed extracted at the sign-off's RC corners,-3.562,-71.414,0.016,,0,1525571,93651
 b09_fourth_pass,96187fd,timing ECO and final extracted,-0.559,-1.772,0.052,,0,1527652,93819
+b10_fifth_pass,4a122e6,ECO round 1 and extracted,-1.986,-47.359,-0.127,,0,1531640,94005
+b10_fifth_pass,4a122e6,ECO round 2 and final extracted,-1.404,-45.745,-0.063,,0,1534289,94140
+b12_sixth_pass,e09a64a,ECO round 1 and extracted,-2.045,-41.293,0.022,,0,1529681,93953
+b12_sixth_pass,e09a64a,ECO round 2 and final extracted,-0.696,-1.144,0.053,,0,1530544,94026
