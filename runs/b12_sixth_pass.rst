@@ -56,8 +56,8 @@ Stage times: ECO round 1 75 minutes, extraction 1, round 2 42, finishing 10, the
 Sign-off of b12
 ---------------
 
-The stream-out of b12 was still running when this was written, so the
-decks were not run on it; the same stream-out script gave b10's GDS, on
+The stream-out of b12 ended (28 minutes) too late for the decks to be run
+on it; the same stream-out script gave b10's GDS, on
 which DRC and LVS passed. The sign-off's timing checks ran on b12's final
 database: ``signoff run signoff/fieldfare.toml --only
 parasitics,electrical,slack,clocks -j 8`` with ``-D`` naming b12's files

@@ -37,8 +37,8 @@ The chip is not signed off. Three runs stand behind the figures below:
   LVS passed, with the dummy metal.
 - b12: b09's database from detailed routing through the flow of commit
   e09a64a (two ECO rounds, no splits, dummy metal), the stages that `make
-  gds` runs on this commit. Its stream-out was still running when
-  this was written, so its decks were not run; the sign-off's timing
+  gds` runs on this commit. Its stream-out (29 minutes, like b10's)
+  ended too late for its decks to be run; the sign-off's timing
   checks (parasitics, electrical, slack, clocks) ran on its final
   database.
 - bench, coverage and mutants: `signoff run --only lock,design,bench,coverage,mutants`
