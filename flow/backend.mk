@@ -19,6 +19,8 @@ CLOCK_DB := $(BUILD)/5_3_clock.odb
 ECO_DB := $(BUILD)/5_4_eco.odb
 ECO_SPEF := $(BUILD)/5_4_eco.spef
 ECO2_DB := $(BUILD)/5_5_eco.odb
+ECO2_SPEF := $(BUILD)/5_5_eco.spef
+ECO3_DB := $(BUILD)/5_6_eco.odb
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_GDS := $(BUILD)/6_final.gds
 
@@ -29,7 +31,7 @@ cts: $(HOLD_DB)
 global-route: $(GRT_DB)
 route: $(ROUTE_DB)
 clock-eco: $(CLOCK_DB)
-eco: $(ECO2_DB)
+eco: $(ECO3_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -124,8 +126,24 @@ $(BUILD)/5_5_eco.sha: $(ECO_DB) $(ECO_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FOR
 $(ECO2_DB): $(BUILD)/5_5_eco.sha
 	$(call run_stage,5_5_eco,ECO_IN=5_4_eco ECO_OUT=5_5_eco $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/6_final.sha: $(ECO2_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
-	$(call stamp,$(ECO2_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+# The third round, on the second round's extracted wires. In run b12 the
+# second round left two of its own buffers over the load limit and the
+# template read path's last net at 1.97 ns of slew, which only the routed
+# and extracted wires showed.
+$(BUILD)/5_5_eco_spef.sha: $(ECO2_DB) FORCE
+	$(call stamp,$(ECO2_DB) flow/extract.tcl flow/extract_procs.tcl $(BACKEND_TCL))
+
+$(ECO2_SPEF): $(BUILD)/5_5_eco_spef.sha
+	$(call run_stage,5_5_extract,EXTRACT_DB=5_5_eco.odb $(OPENROAD) flow/extract.tcl)
+
+$(BUILD)/5_6_eco.sha: $(ECO2_DB) $(ECO2_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(ECO2_DB) $(ECO2_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/eco.tcl flow/clock_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+
+$(ECO3_DB): $(BUILD)/5_6_eco.sha
+	$(call run_stage,5_6_eco,ECO_IN=5_5_eco ECO_OUT=5_6_eco $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/6_final.sha: $(ECO3_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(ECO3_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(FINAL_DB): $(BUILD)/6_final.sha
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
