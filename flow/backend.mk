@@ -24,7 +24,9 @@ ECO3_DB := $(BUILD)/5_6_eco.odb
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_GDS := $(BUILD)/6_final.gds
 
-.PHONY: scan-stitch cts global-route route clock-eco eco final gds routed-image check-backend check-backend-selftest signoff
+VIEWS := $(BUILD)/views/fieldfare_chip_slow.lib
+
+.PHONY: scan-stitch cts global-route route clock-eco eco final gds views routed-image check-backend check-backend-selftest signoff
 
 scan-stitch: $(STITCH_DB)
 cts: $(HOLD_DB)
@@ -34,6 +36,7 @@ clock-eco: $(CLOCK_DB)
 eco: $(ECO3_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
+views: $(VIEWS) $(FINAL_GDS)
 
 # Run-time copy of the SRAM's fast Liberty, with the same A_DOUT limit fixed
 # as in the slow copy
@@ -155,6 +158,22 @@ $(BUILD)/gds.sha: $(FINAL_DB) FORCE
 
 $(FINAL_GDS): $(BUILD)/gds.sha
 	$(call run_stage,6_gds,$(PYTHON_EXE) flow/gds.py --build $(BUILD) --top $(DESIGN_TOP))
+
+# Hand-off views beside the GDS, the netlist and the SPEFs: a timing model
+# for each corner, each from a session of its own, the abstract and each
+# mode's flat constraints
+$(BUILD)/views.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) flow/views.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+
+$(VIEWS): $(BUILD)/views.sha
+	$(call run_stage,6_views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_typ,VIEW_CORNER=typ $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_func,VIEW_MODE=func $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_shift,VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_capture,VIEW_MODE=capture $(OPENROAD) flow/views.tcl)
+	$(call run_stage,6_views_bist,VIEW_MODE=bist $(OPENROAD) flow/views.tcl)
+	@ls $(BUILD)/views $(BUILD)/6_final.v $(BUILD)/6_final*.spef
 
 # Picture of the routed design
 routed-image: $(FINAL_DB)
