@@ -57,9 +57,8 @@ Sign-off of b12
 ---------------
 
 The stream-out of b12 ended (28 minutes) too late for the decks to be run
-on it; the same stream-out script gave b10's GDS, on
-which DRC and LVS passed. The sign-off's timing checks ran on b12's final
-database: ``signoff run signoff/fieldfare.toml --only
+in that session; the whole sign-off below came later. The sign-off's
+timing checks ran first on b12's final database: ``signoff run signoff/fieldfare.toml --only
 parasitics,electrical,slack,clocks -j 8`` with ``-D`` naming b12's files
 (SIGNOFF PARTIAL, as ``--only`` gives). Its lines, shortened:
 
@@ -101,6 +100,36 @@ the static drop (164 mW with the self-test's activity, 0.846% on VDD and
 0.969 ns, from the SRAM clock pin of ``u_roi0`` (2.426 ns) to ``u_tmpl2``
 ``dout_q[58]`` (3.396 ns); the registers run from 2.558 to 3.396 ns with a
 median of 2.792 ns. The selftests were not run again on b12.
+
+Whole sign-off of b12
+---------------------
+
+``make signoff`` then ran on b12's files from checkout 533a5c2, with
+nothing to rebuild (every stage's stamp matched): ``signoff run
+signoff/fieldfare.toml -j 8 --record`` beside the project's checks, 74
+minutes in all, the decks the longest (LVS 59 minutes, DRC 74). Its
+verdict and its failing lines, shortened:
+
+.. code-block:: text
+
+   PASS  lvs          21 of 21 items passed, 3515 s
+   PASS  drc          3 of 3 items passed, 4419 s
+   OPEN  electrical   21 of 37 items passed (as above)
+   OPEN  slack        75 of 78 items passed (as above)
+   OPEN  clocks       34 of 38 items passed (as above)
+   OPEN  routing      4 of 5 items passed
+         fail top_layer: 44 nets above Metal5: clk on TopMetal2 at
+              430.000 100.000 um, jtag_tck on TopMetal2 at 3014.000 580.000 um ...
+   SIGNOFF OPEN fieldfare (not signed off): 25 passed; open: routing,
+   slack, clocks, electrical; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+Every other check passed, hold at +0.045 ns and the bench workload's power
+at 66.5 mW among them. Of the project's checks, 15 passed and the clock
+check failed with the figures above (skew 0.969 ns), and each selftest
+failed its broken input as it must. The record that this run wrote to
+``runs/signoff.csv`` was replaced by run b13's, whose flow is the one
+committed after it.
 
 Diagnosis
 ---------
