@@ -16,11 +16,8 @@ GRT_DB := $(BUILD)/5_1_grt.odb
 ROUTE_DB := $(BUILD)/5_2_route.odb
 ROUTE_SPEF := $(BUILD)/5_2_route.spef
 CLOCK_DB := $(BUILD)/5_3_clock.odb
-ECO_DB := $(BUILD)/5_4_eco.odb
-ECO_SPEF := $(BUILD)/5_4_eco.spef
-ECO2_DB := $(BUILD)/5_5_eco.odb
-ECO2_SPEF := $(BUILD)/5_5_eco.spef
-ECO3_DB := $(BUILD)/5_6_eco.odb
+LAST_ECO := 5_7_eco
+ECO_DB := $(BUILD)/$(LAST_ECO).odb
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_GDS := $(BUILD)/6_final.gds
 
@@ -33,7 +30,7 @@ cts: $(HOLD_DB)
 global-route: $(GRT_DB)
 route: $(ROUTE_DB)
 clock-eco: $(CLOCK_DB)
-eco: $(ECO3_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 views: $(VIEWS) $(FINAL_GDS)
@@ -94,12 +91,16 @@ $(BUILD)/5_2_route.sha: $(GRT_DB) $(SRAM_FAST_LIB) FORCE
 $(ROUTE_DB): $(BUILD)/5_2_route.sha
 	$(call run_stage,5_2_route,$(OPENROAD) flow/route.tcl)
 
-# Extract the routed wires
-$(BUILD)/5_2_route_spef.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/extract.tcl flow/extract_procs.tcl $(BACKEND_TCL))
+# Extract a checkpoint's wires, one SPEF a corner
+define extract_stage
+$$(BUILD)/$(1)_spef.sha: $$(BUILD)/$(1).odb FORCE
+	$$(call stamp,$$(BUILD)/$(1).odb flow/extract.tcl flow/extract_procs.tcl $$(BACKEND_TCL))
 
-$(ROUTE_SPEF): $(BUILD)/5_2_route_spef.sha
-	$(call run_stage,5_2_extract,EXTRACT_DB=5_2_route.odb $(OPENROAD) flow/extract.tcl)
+$$(BUILD)/$(1).spef: $$(BUILD)/$(1)_spef.sha
+	$$(call run_stage,$(2)_extract,EXTRACT_DB=$(1).odb $$(OPENROAD) flow/extract.tcl)
+endef
+
+$(eval $(call extract_stage,5_2_route,5_2))
 
 # Trial of the clock balancing ECO, left out of the flow since it spread the
 # clock further in run b07
@@ -109,47 +110,33 @@ $(BUILD)/5_3_clock.sha: $(ROUTE_DB) $(ROUTE_SPEF) FORCE
 $(CLOCK_DB): $(BUILD)/5_3_clock.sha
 	$(call run_stage,5_3_clock,$(OPENROAD) flow/clock_eco.tcl)
 
-# Repair slew, capacitance, setup and hold on the extracted wires
-$(BUILD)/5_4_eco.sha: $(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
-	$(call stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/eco.tcl flow/clock_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+# Repair slew, capacitance, setup and hold on a checkpoint's extracted wires
+define eco_round
+$$(BUILD)/$(2).sha: $$(BUILD)/$(1).odb $$(BUILD)/$(1).spef $$(SRAM_FAST_LIB) $$(SRAM_TYP_LIB) FORCE
+	$$(call stamp,$$(BUILD)/$(1).odb $$(BUILD)/$(1).spef $$(SRAM_FAST_LIB) $$(SRAM_TYP_LIB) flow/eco.tcl flow/clock_procs.tcl flow/extract_procs.tcl $$(BACKEND_TCL) $$(SDC))
 
-$(ECO_DB): $(BUILD)/5_4_eco.sha
-	$(call run_stage,5_4_eco,ECO_IN=5_2_route ECO_OUT=5_4_eco $(OPENROAD) flow/eco.tcl)
+$$(BUILD)/$(2).odb: $$(BUILD)/$(2).sha
+	$$(call run_stage,$(2),ECO_IN=$(1) ECO_OUT=$(2) $$(OPENROAD) flow/eco.tcl)
+endef
 
-# The second round, on the first round's extracted wires
-$(BUILD)/5_4_eco_spef.sha: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) flow/extract.tcl flow/extract_procs.tcl $(BACKEND_TCL))
+# The ECO runs in four rounds, each on the last one's extracted wires. The
+# resizer gives a net that it creates no wire in its session (EST-0027), so
+# only the next round sees the load of a round's own buffers: in run b12 the
+# second round left two sg13g2_buf_1 over the load limit (416 fF), and in
+# run b13 the third left one (376 fF).
+$(eval $(call eco_round,5_2_route,5_4_eco))
+$(eval $(call extract_stage,5_4_eco,5_4))
+$(eval $(call eco_round,5_4_eco,5_5_eco))
+$(eval $(call extract_stage,5_5_eco,5_5))
+$(eval $(call eco_round,5_5_eco,5_6_eco))
+$(eval $(call extract_stage,5_6_eco,5_6))
+$(eval $(call eco_round,5_6_eco,$(LAST_ECO)))
 
-$(ECO_SPEF): $(BUILD)/5_4_eco_spef.sha
-	$(call run_stage,5_4_extract,EXTRACT_DB=5_4_eco.odb $(OPENROAD) flow/extract.tcl)
-
-$(BUILD)/5_5_eco.sha: $(ECO_DB) $(ECO_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
-	$(call stamp,$(ECO_DB) $(ECO_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/eco.tcl flow/clock_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
-
-$(ECO2_DB): $(BUILD)/5_5_eco.sha
-	$(call run_stage,5_5_eco,ECO_IN=5_4_eco ECO_OUT=5_5_eco $(OPENROAD) flow/eco.tcl)
-
-# The third round, on the second round's extracted wires. In run b12 the
-# second round left two of its own buffers over the load limit and the
-# template read path's last net at 1.97 ns of slew, which only the routed
-# and extracted wires showed.
-$(BUILD)/5_5_eco_spef.sha: $(ECO2_DB) FORCE
-	$(call stamp,$(ECO2_DB) flow/extract.tcl flow/extract_procs.tcl $(BACKEND_TCL))
-
-$(ECO2_SPEF): $(BUILD)/5_5_eco_spef.sha
-	$(call run_stage,5_5_extract,EXTRACT_DB=5_5_eco.odb $(OPENROAD) flow/extract.tcl)
-
-$(BUILD)/5_6_eco.sha: $(ECO2_DB) $(ECO2_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
-	$(call stamp,$(ECO2_DB) $(ECO2_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/eco.tcl flow/clock_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
-
-$(ECO3_DB): $(BUILD)/5_6_eco.sha
-	$(call run_stage,5_6_eco,ECO_IN=5_5_eco ECO_OUT=5_6_eco $(OPENROAD) flow/eco.tcl)
-
-$(BUILD)/6_final.sha: $(ECO3_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
-	$(call stamp,$(ECO3_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+$(BUILD)/6_final.sha: $(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(FINAL_DB): $(BUILD)/6_final.sha
-	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
+	$(call run_stage,6_final,ECO_LAST=$(LAST_ECO) $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,6_report,$(OPENROAD) flow/final_report.tcl)
 
 # Stream out with the seal ring and metal fill
