@@ -35,3 +35,6 @@ b10_fifth_pass,4a122e6,ECO round 1 and extracted,-1.986,-47.359,-0.127,,0,153164
 b10_fifth_pass,4a122e6,ECO round 2 and final extracted,-1.404,-45.745,-0.063,,0,1534289,94140
 b12_sixth_pass,e09a64a,ECO round 1 and extracted,-2.045,-41.293,0.022,,0,1529681,93953
 b12_sixth_pass,e09a64a,ECO round 2 and final extracted,-0.696,-1.144,0.053,,0,1530544,94026
+b12_sixth_pass,533a5c2,whole sign-off,-0.660,-1.022,0.045,,0,1530544,94026
+b13_seventh_pass,b864826,ECO round 3 and final extracted,0.016,0.000,0.055,,0,1530706,94041
+b13_seventh_pass,6fd6f52,whole sign-off,0.002,0.000,0.046,,0,1530706,94041
