@@ -18,6 +18,7 @@ ROUTE_SPEF := $(BUILD)/5_2_route.spef
 CLOCK_DB := $(BUILD)/5_3_clock.odb
 LAST_ECO := 5_7_eco
 ECO_DB := $(BUILD)/$(LAST_ECO).odb
+DRIVE_DB := $(BUILD)/5_8_drive.odb
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_GDS := $(BUILD)/6_final.gds
 
@@ -131,12 +132,20 @@ $(eval $(call extract_stage,5_5_eco,5_5))
 $(eval $(call eco_round,5_5_eco,5_6_eco))
 $(eval $(call extract_stage,5_6_eco,5_6))
 $(eval $(call eco_round,5_6_eco,$(LAST_ECO)))
+$(eval $(call extract_stage,$(LAST_ECO),5_7))
 
-$(BUILD)/6_final.sha: $(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
-	$(call stamp,$(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+# Buffer the drivers that the last round left over their slew or load limit
+$(BUILD)/5_8_drive.sha: $(ECO_DB) $(BUILD)/$(LAST_ECO).spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(ECO_DB) $(BUILD)/$(LAST_ECO).spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/drive.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+
+$(DRIVE_DB): $(BUILD)/5_8_drive.sha
+	$(call run_stage,5_8_drive,DRIVE_IN=$(LAST_ECO) $(OPENROAD) flow/drive.tcl)
+
+$(BUILD)/6_final.sha: $(DRIVE_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(DRIVE_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(FINAL_DB): $(BUILD)/6_final.sha
-	$(call run_stage,6_final,ECO_LAST=$(LAST_ECO) $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,6_final,FINISH_IN=5_8_drive $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,6_report,$(OPENROAD) flow/final_report.tcl)
 
 # Stream out with the seal ring and metal fill

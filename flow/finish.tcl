@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/backend_procs.tcl
-open_checkpoint $::env(ECO_LAST).odb
+open_checkpoint $::env(FINISH_IN).odb
 
 # Fill the rows, decap cells first. Without them the die's Activ came to
 # 34.98% against the 35% minimum (AFil.g, run b06). A decap cell's Metal1
