@@ -38,3 +38,6 @@ b12_sixth_pass,e09a64a,ECO round 2 and final extracted,-0.696,-1.144,0.053,,0,15
 b12_sixth_pass,533a5c2,whole sign-off,-0.660,-1.022,0.045,,0,1530544,94026
 b13_seventh_pass,b864826,ECO round 3 and final extracted,0.016,0.000,0.055,,0,1530706,94041
 b13_seventh_pass,6fd6f52,whole sign-off,0.002,0.000,0.046,,0,1530706,94041
+b14_eighth_pass,4f83c46,ECO round 4 and final extracted,0.028,0.000,0.054,,0,1530737,94043
+b14_eighth_pass,4ee49b5,whole sign-off,0.011,0.000,0.046,,0,1530737,94043
+b16_ninth_pass,c363314,drive repair and final extracted,0.028,0.000,0.053,,0,1530784,94045
