@@ -41,3 +41,4 @@ b13_seventh_pass,6fd6f52,whole sign-off,0.002,0.000,0.046,,0,1530706,94041
 b14_eighth_pass,4f83c46,ECO round 4 and final extracted,0.028,0.000,0.054,,0,1530737,94043
 b14_eighth_pass,4ee49b5,whole sign-off,0.011,0.000,0.046,,0,1530737,94043
 b16_ninth_pass,c363314,drive repair and final extracted,0.028,0.000,0.053,,0,1530784,94045
+b16_ninth_pass,c363314,whole sign-off,0.011,0.000,0.045,,0,1530784,94045
