@@ -63,7 +63,7 @@ The chip is not signed off. These runs stand behind the figures below:
 | No unknown output after reset, final netlist | none | none in 2,804 samples | b16 |
 | Static drop with the self-test's activity | at most 2% | 0.846% VDD, 0.577% VSS at 164 mW with the self-test's activity (project check); 0.39% VDD, 0.29% VSS at 66.5 mW with the bench workload (sign-off) | b16 |
 | Signal routing layers | Metal1 to Metal5 | Metal2 to Metal5 in the core; 44 signal nets reach TopMetal2 at their bond pads, by ports and the bridges from the I/O cells (88 bridge shapes, each inside its bond pad and I/O cell) | b16 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; open: routing (a tool row), clocks; not applicable: lock, frozen, rebuilt, levels, faults, record | b16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; open: routing (a tool row), clocks; not applicable: lock (the run's checkout stood apart from the locked limits, which runs from the project's folder pass), frozen, rebuilt, levels, faults, record (written by the run) | b16 |
 
 Closed:
 
