@@ -105,7 +105,7 @@ proc clock_arrivals {clock} {
   set pins [all_registers -clock $clock -clock_pins]
   if {$clock eq "clk"} {
     foreach inst [instances_of $::sram_master] {
-      lappend pins [get_pins [$inst getName]/A_CLK]
+      lappend pins [get_pins [$inst getName]/A_CLK] [get_pins [$inst getName]/A_BIST_CLK]
     }
   }
   foreach pin $pins {

@@ -21,13 +21,15 @@ set shift_clocks {clk pix_clk}
 set synchronizer_first_stage {*_sync.stage1_q*}
 set snake_row 20.0
 
-# Clock tree. The Liberty's fanout limit of 8 binds the leaves.
+# Clock tree. The Liberty's fanout limit of 8 binds the leaves. Repeaters
+# every 200 um put 13 buffers of about 0.13 ns each between the core's centre
+# and a register in run b12, where 500 um of clock wire costs about 0.05 ns.
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_leaf_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 200
+set cts_buffer_distance 500
 
 # Clock balancing after the tree. The wire delay is an estimate for choosing a
 # tap, and each round measures again.

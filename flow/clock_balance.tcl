@@ -1,27 +1,28 @@
 # Fieldfare clock balancing
 
-# Nets of the clk tree above the clock gates, each with its driver's place
-# and output arrival
+# Nets of the clk tree above the clock gates, each with the place and
+# arrival of its driver and of every pin on it, where a new load can tap
 proc tree_nets {} {
   set found {}
   set nets [list [[[pad clk] findITerm p2c] getNet]]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    set source [driver $net]
-    set inst [$source getInst]
-    lassign [[$source getBBox] ll] x y
-    set arrival [get_property [get_pins [$inst getName]/[[$source getMTerm] getName]] arrival_max_rise]
-    lappend found [list $net [microns $x] [microns $y] $arrival]
+    set taps {}
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
+      set inst [$iterm getInst]
+      lassign [[$iterm getBBox] ll] x y
+      set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      lappend taps [list [microns $x] [microns $y] $arrival]
+      set master [$inst getMaster]
       if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
-        set output [[[$iterm getInst] findITerm X] getNet]
+        set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
         }
       }
     }
+    lappend found [list $net $taps]
   }
   return $found
 }
@@ -70,9 +71,9 @@ proc load_count {net} {
   return $count
 }
 
-# Move the pins of one net to the tree net nearby whose arrival, plus the
-# wire to get there, comes closest to the wanted arrival, where that net has
-# room under the fanout limit
+# Move the pins of one sink to the tree net nearby whose arrival at its
+# nearest pin, plus the wire from there, comes closest to the wanted arrival,
+# where that net has room under the fanout limit
 proc move_to_tree {iterms wanted tree} {
   lassign [[[lindex $iterms 0] getBBox] ll] x y
   set x [microns $x]
@@ -82,16 +83,22 @@ proc move_to_tree {iterms wanted tree} {
   set best_error 1e9
   set best_text ""
   foreach item $tree {
-    lassign $item net net_x net_y arrival
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$distance > $::clock_move_radius || [load_count $net] + [llength $iterms] > $::clock_max_fanout} {
+    lassign $item net taps
+    if {[load_count $net] + [llength $iterms] > $::clock_max_fanout} {
       continue
     }
-    set error [expr {abs($arrival + $distance * $::clock_wire_delay - $wanted)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-      set best_text [format "%.3f ns at %.0f um" $arrival $distance]
+    foreach tap $taps {
+      lassign $tap tap_x tap_y arrival
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$distance > $::clock_move_radius} {
+        continue
+      }
+      set error [expr {abs($arrival + $distance * $::clock_wire_delay - $wanted)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_text [format "%.3f ns at %.0f um" $arrival $distance]
+      }
     }
   }
   set name [[[lindex $iterms 0] getInst] getName]
@@ -136,17 +143,27 @@ proc clock_groups {target} {
     lappend groups [list [list [$gate findITerm CLK]] $pin [expr {[mean_arrival $sinks] - $target}]]
   }
   foreach sram [instances_of $::sram_master] {
-    set iterms {}
-    foreach iterm [[[$sram findITerm A_CLK] getNet] getITerms] {
-      if {[$iterm getInst] eq $sram} {
-        lappend iterms $iterm
-      }
-    }
+    set iterms [list [$sram findITerm A_CLK] [$sram findITerm A_BIST_CLK]]
     set pin [get_pins [$sram getName]/A_CLK]
     lappend groups [list $iterms $pin [expr {[get_property $pin arrival_max_rise] - $target + $::sram_clock_lead}]]
   }
   return $groups
 }
+
+# Join each SRAM's A_BIST_CLK to its A_CLK net. The tree builder takes them
+# as two sinks and may hang them on different leaves, and in run b12 the
+# balancing then moved only A_CLK, which left u_roi0's A_BIST_CLK 0.22 ns
+# before every other sink.
+foreach sram [instances_of $sram_master] {
+  set bist_clock [$sram findITerm A_BIST_CLK]
+  set clock_net [[$sram findITerm A_CLK] getNet]
+  if {[$bist_clock getNet] ne $clock_net} {
+    $bist_clock disconnect
+    $bist_clock connect $clock_net
+    puts "Joined A_BIST_CLK of [$sram getName] to [$clock_net getName]"
+  }
+}
+estimate_parasitics -placement
 
 # Balance the clk tree. A clock gate's own subtree makes its registers late,
 # so each gate whose registers lag the ungated ones moves up the tree by that
