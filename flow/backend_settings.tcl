@@ -31,6 +31,16 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 500
 
+# Root of each region's tree. The tree builder leaves a net alone when its
+# driver is one of the builder's own buffers (CTS-0105), so the roots take a
+# size outside that list.
+set cts_region_buffer sg13g2_buf_4
+
+# Clock gates with this many loads or more get a branch of their own from the
+# trunk. The row buffer gates of u_image (448 registers) came 0.42 ns late in
+# run b12 on the shared tree.
+set clock_branch_gate_size 100
+
 # Clock balancing after the tree. The wire delay is an estimate for choosing a
 # tap, and each round measures again.
 set sram_clock_lead 0.3
@@ -41,6 +51,9 @@ set clock_wire_delay 0.0002
 set clock_delay_buffer sg13g2_buf_4
 set clock_delay_step 0.1
 set clock_delay_limit 3
+# A buf_4 driving the next adds about 0.125 ns at the slow corner
+set clock_region_delay_step 0.125
+set clock_region_delay_limit 12
 set clock_max_fanout 8
 
 # Hold repair, at both corners in every mode

@@ -71,6 +71,13 @@ proc load_count {net} {
   return $count
 }
 
+# Nets of the planned trunk, region roots and branches, which no sink may
+# tap, since a load there moves a whole region
+proc planned_net {net} {
+  set source [driver $net]
+  return [expr {$source ne "NULL" && [regexp {^clock_(trunk|root|feed|branch|region_delay)} [[$source getInst] getName]]}]
+}
+
 # Move the pins of one sink to the tree net nearby whose arrival at its
 # nearest pin, plus the wire from there, comes closest to the wanted arrival,
 # where that net has room under the fanout limit
@@ -84,7 +91,7 @@ proc move_to_tree {iterms wanted tree} {
   set best_text ""
   foreach item $tree {
     lassign $item net taps
-    if {[load_count $net] + [llength $iterms] > $::clock_max_fanout} {
+    if {[load_count $net] + [llength $iterms] > $::clock_max_fanout || [planned_net $net]} {
       continue
     }
     foreach tap $taps {
@@ -136,7 +143,8 @@ proc clock_groups {target} {
   set groups {}
   foreach gate [instances_of sg13g2_slgcp_1] {
     set sinks [sinks_below [[$gate findITerm GCLK] getNet]]
-    if {[llength $sinks] == 0 || [clock_source [$gate findITerm CLK]] ne {clk 0}} {
+    if {[llength $sinks] == 0 || [clock_source [$gate findITerm CLK]] ne {clk 0} \
+        || [planned_net [[$gate findITerm CLK] getNet]]} {
       continue
     }
     set pin [get_pins [$gate getName]/CLK]
@@ -165,6 +173,47 @@ foreach sram [instances_of $sram_master] {
 }
 estimate_parasitics -placement
 
+# Registers of a region or branch root: those below it through buffers, and
+# those of a gate that it drives
+proc branch_sinks {root} {
+  set net [[$root findITerm X] getNet]
+  set pins [sinks_below $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set pins [concat $pins [sinks_below [[$inst findITerm GCLK] getNet]]]
+    }
+  }
+  return $pins
+}
+
+# Delay each region and branch of clk whose registers lead the others, by
+# buffers in series ahead of its root. The channels hold few sinks, so their
+# trees are shallower than the centre band's. The first pass rounds down, so
+# that no branch overshoots, and the later ones take the rest.
+proc delay_branches {stage} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set target [free_median [tree_nets]]
+    foreach branch [lsort [array names ::clock_roots]] {
+      set root [[block] findInst $::clock_roots($branch)]
+      set gap [expr {[mean_arrival [branch_sinks $root]] - $target}]
+      set count [expr {-$gap / $::clock_region_delay_step}]
+      set count [expr {$pass == 1 ? int(floor($count)) : int(round($count))}]
+      set count [expr {$gap < -$::clock_balance_tolerance ? min($::clock_region_delay_limit, $count) : 0}]
+      puts [format "Pass %d, %s: registers %+.3f ns from %.3f ns, %d delay buffers" $pass $branch $gap $target $count]
+      lassign [$root getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins $::clock_roots($branch)/A] \
+          -location [list [microns $x] [microns $y]] \
+          -buffer_name clock_region_delay_${branch}_${stage}_${pass}_$index \
+          -net_name clock_region_delay_net_${branch}_${stage}_${pass}_$index
+      }
+    }
+    estimate_parasitics -placement
+  }
+}
+delay_branches 1
+
 # Balance the clk tree. A clock gate's own subtree makes its registers late,
 # so each gate whose registers lag the ungated ones moves up the tree by that
 # lag. Each SRAM clock pin moves to lead the registers by sram_clock_lead,
@@ -184,6 +233,9 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   puts "Round $round: moved $moved clock pins"
   estimate_parasitics -placement
 }
+
+# Delay the branches again, since the moves load the tree above them
+delay_branches 2
 
 # Delay the groups that no tap could make late enough, by buffers in series
 # beside their pins

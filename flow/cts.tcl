@@ -54,8 +54,163 @@ if {[llength $clock_buffers] > 0} {
   remove_buffers {*}$clock_buffers
 }
 
+# Regions of clk: the collars and SRAM clock pins of each template channel,
+# and the centre band with everything else. Each region gets a root buffer on
+# the west corridor and a tree of its own, so that no tree net crosses a
+# template strip to reach a channel. In run b12 the shared tree ran leaf nets
+# up to 500 um across the strips, with 462 ps of clock-pin slew after routing.
+set core [[block] getCoreArea]
+set core_middle [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set north_edge 1e9
+set south_edge -1e9
+set macro_west 1e9
+foreach sram [instances_of $sram_master] {
+  set box [$sram getBBox]
+  set macro_west [expr {min($macro_west, [microns [$box xMin]])}]
+  if {![string match *u_tmpl* [$sram getName]]} {
+    continue
+  }
+  if {[microns [$box yMin]] > $core_middle} {
+    set north_edge [expr {min($north_edge, [microns [$box yMin]])}]
+  } else {
+    set south_edge [expr {max($south_edge, [microns [$box yMax]])}]
+  }
+}
+set trunk_x [expr {([microns [$core xMin]] + $macro_west - $macro_halo) / 2}]
+
+# Buffer that insert_buffer put ahead of a load pin, whose name may carry a
+# suffix
+proc inserted_buffer {pin} {
+  return [[driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+}
+
+# Sort the sinks of clk into the regions. A clock gate with a large subtree
+# becomes a branch of its own instead, because its registers come late by
+# the gate and its subtree wherever the region's tree puts it.
+set clock_net [[[pad clk] findITerm p2c] getNet]
+array set region_pins {north {} centre {} south {}}
+array set region_y {north 0.0 centre 0.0 south 0.0}
+set gate_branches {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [[$iterm getBBox] ll] x y
+  set y [microns $y]
+  if {$y >= $north_edge} {
+    set region north
+  } elseif {$y <= $south_edge} {
+    set region south
+  } else {
+    set region centre
+  }
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" \
+      && [llength [[[$inst findITerm GCLK] getNet] getITerms]] > $clock_branch_gate_size} {
+    lappend gate_branches [list $region $inst $pin]
+    continue
+  }
+  lappend region_pins($region) $pin
+  set region_y($region) [expr {$region_y($region) + $y}]
+}
+
+# Give each region its root buffer at its sinks' mean height
+array set trunk_pins {}
+foreach region {north centre south} {
+  set count [llength $region_pins($region)]
+  set y [expr {$region_y($region) / $count}]
+  set region_y($region) $y
+  insert_buffer -buffer_cell $cts_region_buffer -load_pins $region_pins($region) -location [list $trunk_x $y] \
+    -buffer_name clock_root_$region -net_name clock_root_net_$region
+  set root [inserted_buffer [lindex $region_pins($region) 0]]
+  set clock_roots($region) [$root getName]
+  set trunk_pins($region) [list [get_pins [$root getName]/A]]
+  puts [format "Region %s: %d sinks, root at %.0f %.0f um" $region $count $trunk_x $y]
+}
+
+# Give each large gate a root at the centre of its registers, where the tree
+# builder moves the gate, fed by a driver of its own at its region's tap on
+# the trunk
+set index 0
+foreach branch $gate_branches {
+  lassign $branch region gate pin
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getBBox] ll] x y
+      set sum_x [expr {$sum_x + [microns $x]}]
+      set sum_y [expr {$sum_y + [microns $y]}]
+      incr count
+    }
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  insert_buffer -buffer_cell $cts_region_buffer -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name clock_branch_$index -net_name clock_branch_net_$index
+  set root [inserted_buffer $pin]
+  set root_input [get_pins [$root getName]/A]
+  insert_buffer -buffer_cell $cts_root_buffer -load_pins [list $root_input] -location [list $trunk_x $region_y($region)] \
+    -buffer_name clock_feed_$index -net_name clock_feed_net_$index
+  set clock_roots(branch_$index) [$root getName]
+  lappend trunk_pins($region) [get_pins [[inserted_buffer $root_input] getName]/A]
+  puts [format "Branch %d: gate %s, root at %.0f %.0f um" $index [get_full_name $pin] $x $y]
+  incr index
+}
+
+# Feed the region taps from the pad by a trunk up the west corridor, with a
+# repeater wherever a stretch is longer than the tree's buffer distance
+set taps {}
+foreach region {north centre south} {
+  lappend taps [list $region_y($region) $trunk_pins($region)]
+}
+set taps [lsort -real -decreasing -index 0 $taps]
+lassign [lindex $taps 0] tap_y pins
+set trunk_index 0
+foreach tap [lrange $taps 1 end] {
+  lassign $tap y tap_pins
+  set stretch [expr {$tap_y - $y}]
+  set repeaters [expr {int(ceil($stretch / $cts_buffer_distance)) - 1}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set location [list $trunk_x [expr {$tap_y - $stretch * $index / ($repeaters + 1)}]]
+    insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location $location \
+      -buffer_name clock_trunk_$trunk_index -net_name clock_trunk_net_$trunk_index
+    set pins [list [get_pins [[inserted_buffer [lindex $pins 0]] getName]/A]]
+    incr trunk_index
+  }
+  insert_buffer -buffer_cell $cts_root_buffer -load_pins [concat $pins $tap_pins] -location [list $trunk_x $y] \
+    -buffer_name clock_trunk_$trunk_index -net_name clock_trunk_net_$trunk_index
+  set pins [list [get_pins [[inserted_buffer [lindex $tap_pins 0]] getName]/A]]
+  incr trunk_index
+  set tap_y $y
+}
+puts "Trunk of $trunk_index buffers from the clk pad"
+
+# Nets that the tree builder may buffer: the region roots, every clock gate's
+# output and the roots of pix_clk and jtag_tck. The trunk stays as placed.
+set tree_nets {}
+foreach region {north centre south} {
+  lappend tree_nets [[[[block] findInst $clock_roots($region)] findITerm X] getNet]
+}
+foreach gate [instances_of sg13g2_slgcp_1] {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output ne "NULL"} {
+    lappend tree_nets $output
+  }
+}
+foreach port {pix_clk jtag_tck} {
+  lappend tree_nets [[[pad $port] findITerm p2c] getNet]
+}
+set tree_net_names {}
+foreach net $tree_nets {
+  lappend tree_net_names [$net getName]
+}
+
 # Build the trees of clk, pix_clk and jtag_tck
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -clk_nets [join $tree_net_names] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
