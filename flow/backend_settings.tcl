@@ -38,23 +38,31 @@ set cts_region_buffer sg13g2_buf_4
 
 # Clock gates with this many loads or more get a branch of their own from the
 # trunk. The row buffer gates of u_image (448 registers) came 0.42 ns late in
-# run b12 on the shared tree.
-set clock_branch_gate_size 100
+# run b12 on the shared tree. Gates of 64 registers, whose subtrees are a
+# level deeper than those of 16 to 44, came 0.14 to 0.3 ns late on the
+# gates' shared tree.
+set clock_branch_gate_size 64
 
 # Clock balancing after the tree. The wire delay is an estimate for choosing a
-# tap, and each round measures again.
-set sram_clock_lead 0.3
+# tap, and each round measures again. A buf_4 driving the next adds 0.125 ns
+# at the slow corner. The SRAM clock pins lead the median register by
+# sram_clock_lead, which adds to the skew: the registers reach 0.14 ns past
+# the median, and the tree stage aims at 0.45 ns over all sinks. With leads
+# of 0.1 to 0.16 ns hold repair took 1.1% of cell area.
+set sram_clock_lead 0.2
 set clock_balance_tolerance 0.08
 set clock_balance_rounds 3
 set clock_move_radius 300.0
 set clock_wire_delay 0.0002
 set clock_delay_buffer sg13g2_buf_4
-set clock_delay_step 0.1
-set clock_delay_limit 3
-# A buf_4 driving the next adds about 0.125 ns at the slow corner
-set clock_region_delay_step 0.125
+set clock_delay_step 0.125
+set clock_delay_limit 5
 set clock_region_delay_limit 12
 set clock_max_fanout 8
+
+# Clock-pin slew limit for the placement estimate at the slow corner, with
+# room under the sign-off's 150 ps at the typical corner for routing
+set clock_pin_slew_limit 0.12
 
 # Hold repair, at both corners in every mode
 set hold_modes {func shift capture bist}

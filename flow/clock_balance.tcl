@@ -71,16 +71,17 @@ proc load_count {net} {
   return $count
 }
 
-# Nets of the planned trunk, region roots and branches, which no sink may
-# tap, since a load there moves a whole region
+# Nets of the planned trunk, region roots and branches, and of the buffers
+# that drive single sinks, which no other sink may tap
 proc planned_net {net} {
   set source [driver $net]
-  return [expr {$source ne "NULL" && [regexp {^clock_(trunk|root|feed|branch|region_delay)} [[$source getInst] getName]]}]
+  return [expr {$source ne "NULL" && [regexp {^clock_(trunk|root|feed|branch|region_delay|sram|pin)} [[$source getInst] getName]]}]
 }
 
 # Move the pins of one sink to the tree net nearby whose arrival at its
 # nearest pin, plus the wire from there, comes closest to the wanted arrival,
-# where that net has room under the fanout limit
+# where that net has room under the fanout limit. A tap may be early, since
+# the last step adds delay buffers, but not late.
 proc move_to_tree {iterms wanted tree} {
   lassign [[[lindex $iterms 0] getBBox] ll] x y
   set x [microns $x]
@@ -100,8 +101,9 @@ proc move_to_tree {iterms wanted tree} {
       if {$distance > $::clock_move_radius} {
         continue
       }
-      set error [expr {abs($arrival + $distance * $::clock_wire_delay - $wanted)}]
-      if {$error < $best_error} {
+      set late [expr {$arrival + $distance * $::clock_wire_delay - $wanted}]
+      set error [expr {abs($late)}]
+      if {$late <= $::clock_balance_tolerance && $error < $best_error} {
         set best $net
         set best_error $error
         set best_text [format "%.3f ns at %.0f um" $arrival $distance]
@@ -136,9 +138,10 @@ proc free_median {tree} {
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
-# Groups to balance: each gate on clk with the gap between its registers'
-# mean arrival and the target, and each SRAM with the gap between its clock
-# pin and the target less its lead. A positive gap is late.
+# Groups to balance: each gate on clk and each leaf buffer of ungated
+# registers with the gap between its registers' mean arrival and the target,
+# and each SRAM with the gap between its clock pin and the target less its
+# lead. A positive gap is late.
 proc clock_groups {target} {
   set groups {}
   foreach gate [instances_of sg13g2_slgcp_1] {
@@ -148,56 +151,138 @@ proc clock_groups {target} {
       continue
     }
     set pin [get_pins [$gate getName]/CLK]
-    lappend groups [list [list [$gate findITerm CLK]] $pin [expr {[mean_arrival $sinks] - $target}]]
+    lappend groups [list [list [$gate findITerm CLK]] $pin [expr {[mean_arrival $sinks] - $target}] gate]
+  }
+  foreach item [tree_nets] {
+    set net [lindex $item 0]
+    set inst [[driver $net] getInst]
+    set sinks [sinks_below $net]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [planned_net $net]
+        || [llength $sinks] == 0 || [llength $sinks] != [load_count $net]} {
+      continue
+    }
+    lappend groups [list [list [$inst findITerm A]] [get_pins [$inst getName]/A] [expr {[mean_arrival $sinks] - $target}] leaf]
   }
   foreach sram [instances_of $::sram_master] {
-    set iterms [list [$sram findITerm A_CLK] [$sram findITerm A_BIST_CLK]]
-    set pin [get_pins [$sram getName]/A_CLK]
-    lappend groups [list $iterms $pin [expr {[get_property $pin arrival_max_rise] - $target + $::sram_clock_lead}]]
+    set buffer [[driver [[$sram findITerm A_CLK] getNet]] getInst]
+    set arrival [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
+    lappend groups [list [list [$buffer findITerm A]] [get_pins [$buffer getName]/A] \
+      [expr {$arrival - $target + $::sram_clock_lead}] sram]
   }
   return $groups
 }
 
-# Join each SRAM's A_BIST_CLK to its A_CLK net. The tree builder takes them
-# as two sinks and may hang them on different leaves, and in run b12 the
-# balancing then moved only A_CLK, which left u_roi0's A_BIST_CLK 0.22 ns
-# before every other sink.
+# Drive both clock pins of each SRAM from a buffer of its own beside them.
+# The tree builder takes the two pins as two sinks and may hang them on
+# different leaves: in run b12 the balancing then moved only A_CLK, which
+# left u_roi0's A_BIST_CLK 0.22 ns before every other sink. The moves also
+# put the pins on upper tree nets, whose long wires gave them up to 0.17 ns
+# of slew.
+set index 0
 foreach sram [instances_of $sram_master] {
   set bist_clock [$sram findITerm A_BIST_CLK]
   set clock_net [[$sram findITerm A_CLK] getNet]
   if {[$bist_clock getNet] ne $clock_net} {
     $bist_clock disconnect
     $bist_clock connect $clock_net
-    puts "Joined A_BIST_CLK of [$sram getName] to [$clock_net getName]"
+  }
+  lassign [[[$sram findITerm A_CLK] getBBox] ll] x y
+  insert_buffer -buffer_cell $cts_leaf_buffer \
+    -load_pins [list [get_pins [$sram getName]/A_CLK] [get_pins [$sram getName]/A_BIST_CLK]] \
+    -location [list [microns $x] [microns $y]] -buffer_name clock_sram_$index -net_name clock_sram_net_$index
+  incr index
+}
+
+# Give each register whose clock pin slew is over the limit a buffer beside
+# it. The tree builder hangs registers that fit no cluster straight on its
+# upper nets, up to 470 um from their driver.
+estimate_parasitics -placement
+set index 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property $pin slew_max_rise] > $clock_pin_slew_limit
+      && [get_property [get_cells -of_objects $pin] ref_name] ne $sram_master} {
+    lassign [[[sta::sta_to_db_pin $pin] getBBox] ll] x y
+    insert_buffer -buffer_cell $cts_leaf_buffer -load_pins [list $pin] -location [list [microns $x] [microns $y]] \
+      -buffer_name clock_pin_$index -net_name clock_pin_net_$index
+    incr index
   }
 }
+puts "Buffered $index register clock pins over [format %.3f $clock_pin_slew_limit] ns of slew"
 estimate_parasitics -placement
 
-# Registers of a region or branch root: those below it through buffers, and
-# those of a gate that it drives
+# Registers below a region or branch root, through buffers and gates
 proc branch_sinks {root} {
-  set net [[$root findITerm X] getNet]
-  set pins [sinks_below $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-      set pins [concat $pins [sinks_below [[$inst findITerm GCLK] getNet]]]
+  set pins {}
+  set nets [list [[$root findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {$master eq "sg13g2_slgcp_1"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_sdf* $master] || $master eq $::lockup_cell} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        continue
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
     }
   }
   return $pins
 }
 
+# Latest mean arrival of the registers of any gate below a root
+proc latest_gate {root} {
+  set latest 0.0
+  set nets [list [[$root findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match sg13g2_buf_* $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {$master eq "sg13g2_slgcp_1"} {
+        set sinks [sinks_below [[$inst findITerm GCLK] getNet]]
+        if {[llength $sinks] > 0} {
+          set latest [expr {max($latest, [mean_arrival $sinks])}]
+        }
+      }
+    }
+  }
+  return $latest
+}
+
 # Delay each region and branch of clk whose registers lead the others, by
 # buffers in series ahead of its root. The channels hold few sinks, so their
-# trees are shallower than the centre band's. The first pass rounds down, so
-# that no branch overshoots, and the later ones take the rest.
+# trees are shallower than the centre band's. The gates' tree is set by its
+# latest gate, because the last step can delay the others but make none
+# earlier. The first pass rounds down, so that no branch overshoots, and the
+# later ones take the rest.
 proc delay_branches {stage} {
   for {set pass 1} {$pass <= 3} {incr pass} {
     set target [free_median [tree_nets]]
     foreach branch [lsort [array names ::clock_roots]] {
       set root [[block] findInst $::clock_roots($branch)]
-      set gap [expr {[mean_arrival [branch_sinks $root]] - $target}]
-      set count [expr {-$gap / $::clock_region_delay_step}]
+      if {$branch eq "gates"} {
+        set gap [expr {[latest_gate $root] - $target}]
+      } else {
+        set gap [expr {[mean_arrival [branch_sinks $root]] - $target}]
+      }
+      set count [expr {-$gap / $::clock_delay_step}]
       set count [expr {$pass == 1 ? int(floor($count)) : int(round($count))}]
       set count [expr {$gap < -$::clock_balance_tolerance ? min($::clock_region_delay_limit, $count) : 0}]
       puts [format "Pass %d, %s: registers %+.3f ns from %.3f ns, %d delay buffers" $pass $branch $gap $target $count]
@@ -214,18 +299,17 @@ proc delay_branches {stage} {
 }
 delay_branches 1
 
-# Balance the clk tree. A clock gate's own subtree makes its registers late,
-# so each gate whose registers lag the ungated ones moves up the tree by that
-# lag. Each SRAM clock pin moves to lead the registers by sram_clock_lead,
-# which buys its data inputs hold time. Each round measures again.
+# Move each SRAM clock pin to lead the registers by sram_clock_lead, which
+# buys its data inputs hold time. Gates stay on their own tree, where only
+# delay buffers adjust them. Each round measures again.
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   set tree [tree_nets]
   set target [free_median $tree]
   puts [format "Round %d: ungated registers at %.3f ns" $round $target]
   set moved 0
   foreach group [clock_groups $target] {
-    lassign $group iterms pin gap
-    if {abs($gap) > $clock_balance_tolerance} {
+    lassign $group iterms pin gap kind
+    if {$kind eq "sram" && abs($gap) > $clock_balance_tolerance} {
       set wanted [expr {[get_property $pin arrival_max_rise] - $gap}]
       incr moved [move_to_tree $iterms $wanted $tree]
     }
@@ -237,8 +321,9 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
 # Delay the branches again, since the moves load the tree above them
 delay_branches 2
 
-# Delay the groups that no tap could make late enough, by buffers in series
-# beside their pins
+# Delay the groups that are still early, by buffers in series beside their
+# pins. Early leaves get them too, since the region trees leave their far
+# branches up to 0.2 ns apart.
 set target [free_median [tree_nets]]
 set delays 0
 foreach group [clock_groups $target] {
@@ -261,3 +346,12 @@ foreach group [clock_groups $target] {
 }
 puts "Inserted $delays clock delay buffers"
 estimate_parasitics -placement
+
+# Count the clock pins still over the slew limit
+set over 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property $pin slew_max_rise] > $clock_pin_slew_limit} {
+    incr over
+  }
+}
+puts "$over clk clock pins over [format %.3f $clock_pin_slew_limit] ns of slew"

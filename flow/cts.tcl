@@ -86,11 +86,15 @@ proc inserted_buffer {pin} {
 
 # Sort the sinks of clk into the regions. A clock gate with a large subtree
 # becomes a branch of its own instead, because its registers come late by
-# the gate and its subtree wherever the region's tree puts it.
+# the gate and its subtree wherever the region's tree puts it. The other
+# gates of the centre band share a tree of their own, because moving them
+# onto the registers' tree loaded its branches and made the ungated
+# registers up to 0.14 ns later.
 set clock_net [[[pad clk] findITerm p2c] getNet]
 array set region_pins {north {} centre {} south {}}
 array set region_y {north 0.0 centre 0.0 south 0.0}
 set gate_branches {}
+set gate_pins {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -111,6 +115,10 @@ foreach iterm [$clock_net getITerms] {
     lappend gate_branches [list $region $inst $pin]
     continue
   }
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $region eq "centre"} {
+    lappend gate_pins $pin
+    continue
+  }
   lappend region_pins($region) $pin
   set region_y($region) [expr {$region_y($region) + $y}]
 }
@@ -128,6 +136,14 @@ foreach region {north centre south} {
   set trunk_pins($region) [list [get_pins [$root getName]/A]]
   puts [format "Region %s: %d sinks, root at %.0f %.0f um" $region $count $trunk_x $y]
 }
+
+# Give the gates' tree its root at the centre band's tap
+insert_buffer -buffer_cell $cts_region_buffer -load_pins $gate_pins -location [list $trunk_x $region_y(centre)] \
+  -buffer_name clock_root_gates -net_name clock_root_net_gates
+set root [inserted_buffer [lindex $gate_pins 0]]
+set clock_roots(gates) [$root getName]
+lappend trunk_pins(centre) [get_pins [$root getName]/A]
+puts [format "Gates: %d in the centre band share a tree" [llength $gate_pins]]
 
 # Give each large gate a root at the centre of its registers, where the tree
 # builder moves the gate, fed by a driver of its own at its region's tap on
@@ -191,7 +207,7 @@ puts "Trunk of $trunk_index buffers from the clk pad"
 # Nets that the tree builder may buffer: the region roots, every clock gate's
 # output and the roots of pix_clk and jtag_tck. The trunk stays as placed.
 set tree_nets {}
-foreach region {north centre south} {
+foreach region {north centre south gates} {
   lappend tree_nets [[[[block] findInst $clock_roots($region)] findITerm X] getNet]
 }
 foreach gate [instances_of sg13g2_slgcp_1] {
