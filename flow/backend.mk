@@ -63,7 +63,7 @@ $(STITCH_DB): $(BUILD)/4_1_scan.sha
 	$(call run_stage,4_1_scan,$(OPENROAD) flow/scan_stitch.tcl)
 
 $(BUILD)/4_2_cts.sha: $(STITCH_DB) FORCE
-	$(call stamp,$(STITCH_DB) flow/cts.tcl flow/clock_balance.tcl $(BACKEND_TCL) $(SDC))
+	$(call stamp,$(STITCH_DB) flow/cts.tcl flow/clock_balance.tcl flow/clock_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(CTS_DB): $(BUILD)/4_2_cts.sha
 	$(call run_stage,4_2_cts,$(OPENROAD) flow/cts.tcl)
@@ -87,7 +87,7 @@ $(GRT_DB): $(BUILD)/5_1_grt.sha
 	$(call run_stage,5_1_grt,$(OPENROAD) flow/global_route.tcl)
 
 $(BUILD)/5_2_route.sha: $(GRT_DB) $(SRAM_FAST_LIB) FORCE
-	$(call stamp,$(GRT_DB) $(SRAM_FAST_LIB) flow/route.tcl $(BACKEND_TCL) $(SDC))
+	$(call stamp,$(GRT_DB) $(SRAM_FAST_LIB) flow/route.tcl flow/route_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(ROUTE_DB): $(BUILD)/5_2_route.sha
 	$(call run_stage,5_2_route,$(OPENROAD) flow/route.tcl)
@@ -114,7 +114,7 @@ $(CLOCK_DB): $(BUILD)/5_3_clock.sha
 # Repair slew, capacitance, setup and hold on a checkpoint's extracted wires
 define eco_round
 $$(BUILD)/$(2).sha: $$(BUILD)/$(1).odb $$(BUILD)/$(1).spef $$(SRAM_FAST_LIB) $$(SRAM_TYP_LIB) FORCE
-	$$(call stamp,$$(BUILD)/$(1).odb $$(BUILD)/$(1).spef $$(SRAM_FAST_LIB) $$(SRAM_TYP_LIB) flow/eco.tcl flow/clock_procs.tcl flow/extract_procs.tcl $$(BACKEND_TCL) $$(SDC))
+	$$(call stamp,$$(BUILD)/$(1).odb $$(BUILD)/$(1).spef $$(SRAM_FAST_LIB) $$(SRAM_TYP_LIB) flow/eco.tcl flow/clock_procs.tcl flow/route_procs.tcl flow/extract_procs.tcl $$(BACKEND_TCL) $$(SDC))
 
 $$(BUILD)/$(2).odb: $$(BUILD)/$(2).sha
 	$$(call run_stage,$(2),ECO_IN=$(1) ECO_OUT=$(2) $$(OPENROAD) flow/eco.tcl)
@@ -136,7 +136,7 @@ $(eval $(call extract_stage,$(LAST_ECO),5_7))
 
 # Buffer the drivers that the last round left over their slew or load limit
 $(BUILD)/5_8_drive.sha: $(ECO_DB) $(BUILD)/$(LAST_ECO).spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
-	$(call stamp,$(ECO_DB) $(BUILD)/$(LAST_ECO).spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/drive.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+	$(call stamp,$(ECO_DB) $(BUILD)/$(LAST_ECO).spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/drive.tcl flow/route_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(DRIVE_DB): $(BUILD)/5_8_drive.sha
 	$(call run_stage,5_8_drive,DRIVE_IN=$(LAST_ECO) $(OPENROAD) flow/drive.tcl)

@@ -161,3 +161,20 @@ proc cell_lines {} {
     [format "cell area um2 %.0f" $area] \
     [format "hold cell area um2 %.0f (%.2f%%)" $hold_area [expr {100.0 * $hold_area / $area}]]]
 }
+
+# Parasitics from global routes, for the clock tree and hold repair stages.
+# Branches balanced on placement estimates in run b15 came up to 0.6 ns apart
+# at global routing, where the trunk and root wires ran much faster than
+# their estimate and the delay buffers did not. Each call legalizes the new
+# cells and routes the whole design again: incremental routes between
+# measurements stopped the tree stage with EST-0104 (inconsistent parasitics
+# state) in that run.
+proc measure_on_routes {} {
+  set_routing_layers -signal [join $::signal_layers -]
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  detailed_placement
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+}

@@ -84,13 +84,82 @@ proc inserted_buffer {pin} {
   return [[driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
 }
 
+# Region of a sink at a height, in microns
+proc clock_region {y} {
+  if {$y >= $::north_edge} {
+    return north
+  } elseif {$y <= $::south_edge} {
+    return south
+  }
+  return centre
+}
+
+# Give each clock gate on clk whose registers lie in more than one region a
+# copy in each region but the one with most of them, with the same enable,
+# test enable and clock, that drives that region's registers. No layer can
+# take a clock net straight across a template strip: the SRAMs block
+# Metal2 to Metal4, and Metal5 runs east to west, so a net that reaches
+# across goes round the strip. In run b17 the 14 registers of u_tmpl's
+# serializer gate in the south channel came 0.45 to 0.70 ns after the
+# median on global routes, behind a tree net from the centre band.
+set clock_net [[[pad clk] findITerm p2c] getNet]
+set gate_copies 0
+foreach gate [instances_of sg13g2_slgcp_1] {
+  set output [[$gate findITerm GCLK] getNet]
+  if {[[$gate findITerm CLK] getNet] ne $clock_net || $output eq "NULL"} {
+    continue
+  }
+  array unset gate_loads
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getBBox] ll] x y
+      lappend gate_loads([clock_region [microns $y]]) [list $iterm [microns $x] [microns $y]]
+    }
+  }
+  if {[array size gate_loads] < 2} {
+    continue
+  }
+  set counts {}
+  foreach region [array names gate_loads] {
+    lappend counts [list $region [llength $gate_loads($region)]]
+  }
+  set keep [lindex [lsort -integer -decreasing -index 1 $counts] 0 0]
+  foreach region [lsort [array names gate_loads]] {
+    if {$region eq $keep} {
+      continue
+    }
+    set copy [odb::dbInst_create [block] [$gate getMaster] "[$gate getName]_$region"]
+    foreach pin {GATE SCE CLK} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create [block] "[$output getName]_$region"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $gate_loads($region) {
+      lassign $item iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $gate_loads($region)]
+    $copy setLocation [ord::microns_to_dbu [expr {$sum_x / $count}]] [ord::microns_to_dbu [expr {$sum_y / $count}]]
+    $copy setPlacementStatus PLACED
+    puts [format "Gate %s: copy for %d registers in the %s region" [$gate getName] $count $region]
+    incr gate_copies
+  }
+}
+puts "Copied $gate_copies clock gates"
+detailed_placement
+
 # Sort the sinks of clk into the regions. A clock gate with a large subtree
 # becomes a branch of its own instead, because its registers come late by
 # the gate and its subtree wherever the region's tree puts it. The other
 # gates of the centre band share a tree of their own, because moving them
 # onto the registers' tree loaded its branches and made the ungated
 # registers up to 0.14 ns later.
-set clock_net [[[pad clk] findITerm p2c] getNet]
 array set region_pins {north {} centre {} south {}}
 array set region_y {north 0.0 centre 0.0 south 0.0}
 set gate_branches {}
@@ -101,13 +170,7 @@ foreach iterm [$clock_net getITerms] {
   }
   lassign [[$iterm getBBox] ll] x y
   set y [microns $y]
-  if {$y >= $north_edge} {
-    set region north
-  } elseif {$y <= $south_edge} {
-    set region south
-  } else {
-    set region centre
-  }
+  set region [clock_region $y]
   set inst [$iterm getInst]
   set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" \
@@ -286,13 +349,13 @@ set before [concat [timing_lines] [clock_lines]]
 source flow/clock_balance.tcl
 set balanced [clock_lines]
 
-# Repair setup
+# Repair setup on the global routes of the last balancing step
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_connect
 
-estimate_parasitics -placement
+measure_on_routes
 write_report cts_summary.txt [concat \
   {"after the tree"} $before \
   {"after balancing"} $balanced \

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/backend_procs.tcl
+source flow/route_procs.tcl
 set drive_in $::env(DRIVE_IN)
 open_checkpoint $drive_in.odb
 
@@ -30,10 +31,7 @@ foreach line [split $violations "\n"] {
 }
 
 # Note each cell's master and place
-set start {}
-foreach inst [[block] getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set start [cell_places]
 
 # Put a strong buffer at the driver of each such net, which then drives the
 # routed wire. Each ECO round buffers a long net in a session that has no
@@ -74,55 +72,13 @@ detailed_placement
 check_placement -verbose
 
 # Route again every net on a cell that is new or moved
-set changed 0
-foreach inst [[block] getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $start $name] && [dict get $start $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Changed $changed cells, routing [dict size $touched] nets again"
-global_connect
-global_route -end_incremental
-set route_args [list -output_drc $report_dir/5_8_drive_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
-
-# Repair the antennas that the new wires show
-set rounds 0
-while {[check_antennas] > 0 && $rounds < $antenna_iterations} {
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  detailed_route {*}$route_args
-  incr rounds
-}
-
-set markers 0
-if {[file exists $report_dir/5_8_drive_drc.rpt]} {
-  set file [open $report_dir/5_8_drive_drc.rpt]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr markers
-    }
-  }
-  close $file
-}
+set drc_report $report_dir/5_8_drive_drc.rpt
+lassign [reroute_changes $start $touched $drc_report] changed rerouted rounds
+set markers [router_markers $drc_report]
 write_report 5_8_drive.txt [concat \
   {"before, extracted"} $before \
   [list "pins over their slew or load limit [llength $pins]" "drivers buffered [dict size $drivers]" \
-    "cells changed $changed" "nets routed again [dict size $touched]" \
+    "cells changed $changed" "nets routed again $rerouted" \
     "router markers $markers" "antenna rounds $rounds" "antenna violations [check_antennas]"] \
   [cell_lines]]
 

@@ -15,6 +15,7 @@ set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_4_eco"}]
 open_checkpoint $eco_in.odb
 source flow/clock_procs.tcl
+source flow/route_procs.tcl
 
 # Repair slew, capacitance, setup and hold on the extracted wires of the
 # routed design. Detailed routing gave long nets up to 1.7 times the wire
@@ -74,10 +75,7 @@ foreach mode [concat $hold_modes free] {
 set before [timing_lines]
 
 # Note each cell's master and place
-set start {}
-foreach inst [[block] getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set start [cell_places]
 
 # Bring forward the clock gates whose registers come late. A gate whose
 # latest register lies more than the window past the median of all clk
@@ -123,6 +121,23 @@ foreach gate [expr {$eco_move_gates ? [instances_of sg13g2_slgcp_1] : {}}] {
   }
 }
 puts "Moved $gates_moved clock gates"
+
+# Trim the clk tree on the extracted wires, with the tree stage's steps:
+# delay buffers ahead of each region or branch root whose registers come
+# early, then beside each gate, leaf buffer or SRAM clock buffer that still
+# does. The first rounds down and the second to the nearest buffer, and
+# both only add delay; the next round measures again. In run b15 the
+# regions moved by 0.11 to 0.70 ns from placement estimates to global
+# routes, and in run b12 the skew grew by 0.18 ns from global routes to the
+# extracted wires, so the tree stage's balance does not carry through.
+set eco_clock_trim 1
+set region_delays 0
+set group_delays 0
+if {$eco_clock_trim} {
+  find_clock_roots
+  set region_delays [delay_branches $eco_out 1]
+  set group_delays [delay_groups eco_${eco_out}_clock_delay]
+}
 
 # Split the clock tree nets whose far loads see a slow edge. In run b09 the
 # sign-off found 18 clock pins over 150 ps of slew at the typical corner,
@@ -213,55 +228,14 @@ detailed_placement
 check_placement -verbose
 
 # Route again every net on a cell that is new, resized or moved
-set changed 0
-foreach inst [[block] getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $start $name] && [dict get $start $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Changed $changed cells, routing [dict size $touched] nets again"
-global_connect
-global_route -end_incremental
-set route_args [list -output_drc $report_dir/${eco_out}_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
-
-# Repair the antennas that the new wires show
-set rounds 0
-while {[check_antennas] > 0 && $rounds < $antenna_iterations} {
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  detailed_route {*}$route_args
-  incr rounds
-}
+set drc_report $report_dir/${eco_out}_drc.rpt
+lassign [reroute_changes $start $touched $drc_report] changed rerouted rounds
 check_antennas -report_file $report_dir/${eco_out}_antennas.txt
-
-set markers 0
-if {[file exists $report_dir/${eco_out}_drc.rpt]} {
-  set file [open $report_dir/${eco_out}_drc.rpt]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr markers
-    }
-  }
-  close $file
-}
+set markers [router_markers $drc_report]
 write_report $eco_out.txt [concat \
   {"before, extracted"} $before \
-  [list "clock gates moved $gates_moved" "clock nets split $clock_buffers" "SRAM inputs buffered $sram_buffers" "cells changed $changed" "nets routed again [dict size $touched]" \
+  [list "clock gates moved $gates_moved" "clock nets split $clock_buffers" \
+    "clock delay buffers at region roots $region_delays" "clock delay buffers at groups $group_delays" "SRAM inputs buffered $sram_buffers" "cells changed $changed" "nets routed again $rerouted" \
     "router markers $markers" "antenna rounds $rounds" "antenna violations [check_antennas]"] \
   [cell_lines]]
 

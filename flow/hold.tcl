@@ -11,7 +11,9 @@ read_scenes 1
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
-estimate_parasitics -placement
+
+# Time on global routes, on which the tree stage balanced the clock
+measure_on_routes
 set before [timing_lines]
 
 # Repair hold with a margin for the routed parasitics, without breaking
@@ -24,7 +26,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-estimate_parasitics -placement
+measure_on_routes
 write_report hold_summary.txt [concat \
   {"before repair"} $before \
   {"after repair"} [timing_lines] [cell_lines]]

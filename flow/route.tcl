@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/backend_procs.tcl
+source flow/route_procs.tcl
 open_checkpoint 5_1_grt.odb
 if {![grt::have_routes]} {
   error "5_1_grt.odb has no global routes"
@@ -39,27 +40,10 @@ set repaired [timing_lines]
 
 # Route, then repair the antennas that the final wires show and route the
 # changed nets again
-set route_args [list -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] > 0 && $rounds < $antenna_iterations} {
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  detailed_route {*}$route_args
-  incr rounds
-}
+set drc_report $report_dir/route_drc.rpt
+set rounds [route_with_antennas $drc_report]
 check_antennas -report_file $report_dir/route_antennas.txt
-
-# Count the router's markers left in its last report
-set markers 0
-if {[file exists $report_dir/route_drc.rpt]} {
-  set file [open $report_dir/route_drc.rpt]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr markers
-    }
-  }
-  close $file
-}
+set markers [router_markers $drc_report]
 write_report route.txt [concat \
   {"before hold repair, global routes"} $before \
   {"after setup and hold repair, global routes"} $repaired \
