@@ -42,3 +42,5 @@ b14_eighth_pass,4f83c46,ECO round 4 and final extracted,0.028,0.000,0.054,,0,153
 b14_eighth_pass,4ee49b5,whole sign-off,0.011,0.000,0.046,,0,1530737,94043
 b16_ninth_pass,c363314,drive repair and final extracted,0.028,0.000,0.053,,0,1530784,94045
 b16_ninth_pass,c363314,whole sign-off,0.011,0.000,0.045,,0,1530784,94045
+b17_clock_tree_global_routes,90a694d,global route,0.002,0.000,-0.246,0,,1487873,91743
+b17_clock_tree_global_routes,90a694d,detailed route (failed DRT-0222),,,,,,,

@@ -35,6 +35,13 @@ The chip is not signed off. These runs stand behind the figures below:
   passed, open routing, clocks and electrical, and slack in b12).
 - b15: a trial of a new clock tree stage on b12's placed database, to
   global routing, on branch `clock-trial` (see its record).
+- b17 and b18: the regional clock tree of commit 90a694d (now on main),
+  balanced on global routes, to global routing (b18 from an empty build
+  folder, same figures): clk insertion 2.610 ns and skew 0.422 ns on
+  global routes, overflow 0, setup +0.002 ns after repair. Detailed
+  routing stopped on a router error (DRT-0222) on two tree buffers' nets;
+  nothing after global routing exists for this tree, and the signed-off
+  figures below are still b16's (`runs/b17_clock_tree_global_routes.rst`).
 - bench, coverage and mutants: `signoff run --only lock,design,bench,coverage,mutants`
   on commit e93c4db, the frozen RTL; every whole sign-off since passed
   bench, coverage and mutants again.
@@ -88,6 +95,10 @@ Closed:
 - Synthesis keeps the register names of the RTL's arrays, so that the
   sign-off's comparison of the final netlist with the RTL pairs every
   register.
+- The rerouting steps of detailed routing, the ECO rounds and the drive
+  repair are one set of procedures (`flow/route_procs.tcl`), and the
+  clock tree procedures of the tree, hold and ECO stages another
+  (`flow/clock_procs.tcl`).
 - `scripts/check_layers.py` allows the bond pad bridges, each inside the
   box of its net's bond pad and I/O cell, and passes on every final
   database since b09.
@@ -104,10 +115,10 @@ Open, each with its figure in `signoff/pending`:
   the SRAM clock pin of `u_roi0` to the template SRAM collars' registers,
   and 18 clock pins are over the 150 ps slew limit at the typical corner,
   on a tree net that crosses the template SRAM strip. The tree is the one
-  of run b09. Run b15's new tree stage (a trunk up the west corridor,
-  regions and gate subtrees) came to 0.381 ns on placement estimates but
-  0.92 ns at global routing, since it was balanced on estimates that the
-  global routes do not follow; it stays on branch `clock-trial`.
+  of run b09. The regional tree on main (runs b17 and b18) reads 0.422 ns
+  skew and 0.113 ns worst clock-pin slew on global routes only: its
+  detailed routing stopped on DRT-0222 (two centre-region tree buffers'
+  output pins without a global route), whose cause is not yet found.
 - The sign-off's routing check counts the 44 signal nets' shapes at their
   bond pads on TopMetal1 and TopMetal2 as wires above Metal5; signoff
   1.6d did so again in every whole run since b09. This stands in
@@ -116,12 +127,7 @@ Open, each with its figure in `signoff/pending`:
 - The instance count is nearly three times the requirements' estimate of
   32,000. The specification's Floorplan section explains why LANES stays
   at 16.
-- `flow/drive.tcl` repeats the rerouting steps of `flow/eco.tcl` and the
-  antenna loop of `flow/route.tcl`, since a change to either script would
-  start its stages again; they become shared procedures with the next
-  change of the ECO.
-
-The records in `runs/` (`b12_sixth_pass.rst` to `b16_ninth_pass.rst`, and
+The records in `runs/` (`b12_sixth_pass.rst` to `b17_clock_tree_global_routes.rst`, and
 the earlier passes) trace each of these to its cause and list what the
 next pass changes.
 
