@@ -13,6 +13,7 @@ CTS_DB := $(BUILD)/4_2_cts.odb
 HOLD_DB := $(BUILD)/4_3_hold.odb
 SPARES_DB := $(BUILD)/4_4_spares.odb
 GRT_DB := $(BUILD)/5_1_grt.odb
+REPAIR_DB := $(BUILD)/5_1_repair.odb
 ROUTE_DB := $(BUILD)/5_2_route.odb
 ROUTE_SPEF := $(BUILD)/5_2_route.spef
 CLOCK_DB := $(BUILD)/5_3_clock.odb
@@ -86,8 +87,14 @@ $(BUILD)/5_1_grt.sha: $(SPARES_DB) $(SRAM_FAST_LIB) FORCE
 $(GRT_DB): $(BUILD)/5_1_grt.sha
 	$(call run_stage,5_1_grt,$(OPENROAD) flow/global_route.tcl)
 
-$(BUILD)/5_2_route.sha: $(GRT_DB) $(SRAM_FAST_LIB) FORCE
-	$(call stamp,$(GRT_DB) $(SRAM_FAST_LIB) flow/route.tcl flow/route_procs.tcl $(BACKEND_TCL) $(SDC))
+$(BUILD)/5_1_repair.sha: $(GRT_DB) $(SRAM_FAST_LIB) FORCE
+	$(call stamp,$(GRT_DB) $(SRAM_FAST_LIB) flow/route_repair.tcl flow/route_procs.tcl $(BACKEND_TCL) $(SDC))
+
+$(REPAIR_DB): $(BUILD)/5_1_repair.sha
+	$(call run_stage,5_1_repair,$(OPENROAD) flow/route_repair.tcl)
+
+$(BUILD)/5_2_route.sha: $(REPAIR_DB) FORCE
+	$(call stamp,$(REPAIR_DB) flow/route.tcl flow/route_procs.tcl $(BACKEND_TCL))
 
 $(ROUTE_DB): $(BUILD)/5_2_route.sha
 	$(call run_stage,5_2_route,$(OPENROAD) flow/route.tcl)

@@ -39,11 +39,50 @@ proc router_markers {drc_report} {
   return $markers
 }
 
+# Remove every buffer whose output net has no load, and then its driver if
+# that is left without loads too. Moving clock sinks between tree nets can
+# empty a tree builder's net: in run b19 the SRAM clock pins left the centre
+# region's macro tree (three buf_16) without a load, and the router stops on
+# a net of one pin (DRT-0222). Returns the nets that lost a load.
+proc remove_dead_buffers {} {
+  set lost_names {}
+  set removed 1
+  while {$removed > 0} {
+    set removed 0
+    foreach inst [[block] getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      puts "Removing [$inst getName], whose net [$output getName] has no load"
+      if {$input ne "NULL"} {
+        lappend lost_names [$input getName]
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  set lost {}
+  foreach name [lsort -unique $lost_names] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL"} {
+      dict set lost $name $net
+    }
+  }
+  return $lost
+}
+
 # Route again, inside an incremental global route that the caller started,
 # every net in the dictionary touched and every net on a cell that is new,
 # resized or moved since the places noted in start. Returns the changed
 # cells, the nets routed again and the antenna rounds.
 proc reroute_changes {start touched drc_report} {
+  set touched [dict merge $touched [remove_dead_buffers]]
   set changed 0
   foreach inst [[block] getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -71,3 +110,46 @@ proc reroute_changes {start touched drc_report} {
   set rounds [route_with_antennas $drc_report]
   return [list $changed [dict size $touched] $rounds]
 }
+
+# Stop when a net's global route misses one of its pins, on which the
+# detailed router would stop (DRT-0222) after its pin access step. Nets with
+# fewer than two pins and supply nets are left out.
+proc require_guides {} {
+  set missing {}
+  set checked 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    incr checked
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach iterm $iterms {
+      set pin [$iterm getBBox]
+      lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] x0 y0 x1 y1
+      set seen 0
+      foreach box $boxes {
+        lassign $box gx0 gy0 gx1 gy1
+        if {$x0 <= $gx1 && $gx0 <= $x1 && $y0 <= $gy1 && $gy0 <= $y1} {
+          set seen 1
+          break
+        }
+      }
+      if {!$seen} {
+        lappend missing "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+      }
+    }
+  }
+  puts "Guides checked on $checked nets, [llength $missing] pins without a guide"
+  if {[llength $missing] > 0} {
+    error "pins without a global route guide:\n[join [lrange $missing 0 49] \n]"
+  }
+}
+
