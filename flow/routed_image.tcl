@@ -1,7 +1,10 @@
 # Fieldfare routed layout picture
 
 source flow/common.tcl
-open_checkpoint 6_final.odb
+
+# The final database, or the checkpoint that IMAGE_DB names
+set image_db [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "6_final"}]
+open_checkpoint $image_db.odb
 
 # Show the signal routing over the cells, with the power grid and fill hidden
 save_image -resolution 6.0 \

@@ -44,3 +44,6 @@ b16_ninth_pass,c363314,drive repair and final extracted,0.028,0.000,0.053,,0,153
 b16_ninth_pass,c363314,whole sign-off,0.011,0.000,0.045,,0,1530784,94045
 b17_clock_tree_global_routes,90a694d,global route,0.002,0.000,-0.246,0,,1487873,91743
 b17_clock_tree_global_routes,90a694d,detailed route (failed DRT-0222),,,,,,,
+b19_routed,cad51fe,repair on global routes,-0.413,-2.679,-0.051,0,,1496615,92470
+b19_routed,cad51fe,detailed route (extracted),-3.260,-35.978,-0.021,,0,1496953,92532
+b19_routed,cad51fe,first ECO round (func slow only),-0.250,,,,0,1506239,93144

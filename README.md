@@ -14,8 +14,9 @@ JTAG TAP and a March C- memory self-test.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed design of run b12, with the power grid and
-fill hidden: the template SRAM strips at the top and bottom, the ROI strip
+The picture shows run b19's routed database after its first ECO round
+(`IMAGE_DB=5_4_eco`, `flow/routed_image.tcl`), with the power grid
+hidden, before filler cells: the template SRAM strips at the top and bottom, the ROI strip
 above the centre band, the logic between them and the pad ring.
 
 ## Status
@@ -38,10 +39,19 @@ The chip is not signed off. These runs stand behind the figures below:
 - b17 and b18: the regional clock tree of commit 90a694d (now on main),
   balanced on global routes, to global routing (b18 from an empty build
   folder, same figures): clk insertion 2.610 ns and skew 0.422 ns on
-  global routes, overflow 0, setup +0.002 ns after repair. Detailed
-  routing stopped on a router error (DRT-0222) on two tree buffers' nets;
-  nothing after global routing exists for this tree, and the signed-off
-  figures below are still b16's (`runs/b17_clock_tree_global_routes.rst`).
+  global routes, overflow 0, setup +0.002 ns after repair. b17's
+  detailed routing stopped on a router error (DRT-0222)
+  (`runs/b17_clock_tree_global_routes.rst`).
+- b19: commit cad51fe from an empty build folder through detailed routing
+  and the first ECO round. The DRT-0222 stop came from a tree builder's
+  macro tree left without loads; the repair stage now removes such
+  buffers and routes the repaired placement again in full. Detailed
+  routing gave 0 router markers and no antenna violation; on its
+  extracted wires the project's clock check read clk skew 0.646 ns and
+  insertion 2.788 ns, and setup -3.260 ns (func, slow corner), -0.25 ns
+  after the first ECO round. Nothing after that round exists for this
+  tree, and the signed-off figures below are still b16's
+  (`runs/b19_routed.rst`).
 - bench, coverage and mutants: `signoff run --only lock,design,bench,coverage,mutants`
   on commit e93c4db, the frozen RTL; every whole sign-off since passed
   bench, coverage and mutants again.
@@ -99,6 +109,10 @@ Closed:
   repair are one set of procedures (`flow/route_procs.tcl`), and the
   clock tree procedures of the tree, hold and ECO stages another
   (`flow/clock_procs.tcl`).
+- Detailed routing of the regional clock tree (run b19, 0 router markers):
+  the repair stage removes buffers that drive nothing, routes the
+  repaired placement again in full, and stops on any pin without a
+  global route guide before the router starts.
 - `scripts/check_layers.py` allows the bond pad bridges, each inside the
   box of its net's bond pad and I/O cell, and passes on every final
   database since b09.
@@ -115,10 +129,11 @@ Open, each with its figure in `signoff/pending`:
   the SRAM clock pin of `u_roi0` to the template SRAM collars' registers,
   and 18 clock pins are over the 150 ps slew limit at the typical corner,
   on a tree net that crosses the template SRAM strip. The tree is the one
-  of run b09. The regional tree on main (runs b17 and b18) reads 0.422 ns
-  skew and 0.113 ns worst clock-pin slew on global routes only: its
-  detailed routing stopped on DRT-0222 (two centre-region tree buffers'
-  output pins without a global route), whose cause is not yet found.
+  of run b09. The regional tree on main reads 0.422 ns skew on global
+  routes (runs b17 and b18) and 0.646 ns on the extracted wires of run
+  b19's detailed routing, 0.639 ns after its first ECO round: the
+  template SRAM collars' registers come latest (2.79 ns), and the ECO's
+  clock trim only delays early branches. No whole sign-off exists for it.
 - The sign-off's routing check counts the 44 signal nets' shapes at their
   bond pads on TopMetal1 and TopMetal2 as wires above Metal5; signoff
   1.6d did so again in every whole run since b09. This stands in
@@ -127,7 +142,7 @@ Open, each with its figure in `signoff/pending`:
 - The instance count is nearly three times the requirements' estimate of
   32,000. The specification's Floorplan section explains why LANES stays
   at 16.
-The records in `runs/` (`b12_sixth_pass.rst` to `b17_clock_tree_global_routes.rst`, and
+The records in `runs/` (`b12_sixth_pass.rst` to `b19_routed.rst`, and
 the earlier passes) trace each of these to its cause and list what the
 next pass changes.
 
@@ -156,7 +171,9 @@ Run b09 took 2.0 hours from an empty build folder to the end of detailed
 routing (77 minutes of it in detailed routing). After routing, the ECO
 rounds took 75, 42, 37 and 21 minutes (runs b12 to b14), each extraction
 1, the drive repair 17 (b16), finishing and the final report 13 and the
-stream-out about 29. A whole sign-off takes 71 to 76 minutes without the
+stream-out about 29. Run b19 took 55 minutes from an empty build
+folder to global routing, 12 for the repair stage, 61 for detailed
+routing and 81 for the first ECO round. A whole sign-off takes 71 to 76 minutes without the
 extra rules, most of it in the DRC decks and LVS; it holds about 13 GB,
 so two at once beside a back-end run exhausted the machine's 47 GB.
 `build/` holds every result and can
