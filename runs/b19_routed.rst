@@ -3,8 +3,8 @@ Regional clock tree through detailed routing (run b19)
 
 Run b19 rebuilt commit cad51fe from an empty build folder on a replaced
 machine, 8 threads: ``make global-route``, then ``make route``, then
-``make gds``, which was stopped after the ECO rounds listed below when the
-session ended. Stages up to ``5_1_grt`` are those of commit 90a694d and
+``make gds``, which was stopped in the third ECO round when the session
+ended; two ECO rounds finished. Stages up to ``5_1_grt`` are those of commit 90a694d and
 gave run b18's figures again (overflow 0, setup +0.002 ns and hold
 -0.246 ns after repair, clk 2.610/0.422 ns on global routes).
 
@@ -95,6 +95,31 @@ timing session on ``5_4_eco`` with its own SPEF (func, slow corner) read
 -0.25 ns, worst at ``u_scorer.u_multiplier.product[64]``, launched at
 2.786 ns and captured at 2.343 ns of clock latency.
 
+Second ECO round (``5_5_eco``), its report's timing on the extracted
+wires of ``5_4_eco``, and a timing session of one mode at the slow corner
+on ``5_5_eco`` with its own SPEF:
+
+.. code-block:: text
+
+   before, extracted (5_4_eco)
+   func_slow      wns   -0.250 tns     -1.387 hold    0.020
+   capture_slow   wns   -0.328 tns     -3.375 hold    0.020
+   func_fast      wns    3.746 tns      0.000 hold    0.010
+   SRAM inputs buffered 8
+   cells changed 191
+   nets routed again 309
+   router markers 0
+   antenna violations 0
+   standard cells 93205
+   hold cell area um2 14729 (0.98%)
+   5_5_eco, func, slow:    worst setup -0.12 ns (u_tmpl7 SRAM A_MEN), tns -0.12, worst hold +0.11
+   5_5_eco, capture, slow: worst setup -0.58 ns (u_capture.packer[10], pix_clk), tns -4.68
+
+In capture mode the one-mode session reads pix_clk's packer registers
+0.25 ns worse than the ECO's session, which holds every mode and corner at
+once and read -0.328 ns before the round. The sign-off times one corner at
+a time; which session it will agree with was not checked.
+
 The project's clock check (``scripts/check_clock.py``, slow corner, the
 stage's SPEF):
 
@@ -108,6 +133,10 @@ stage's SPEF):
      10320 registers from 2.147 to 2.786 ns, median 2.389 ns
      20 SRAM clock pins from 2.202 to 2.512 ns
      skew 0.639 ns (limit 0.60)
+   5_5_eco
+     10320 registers from 2.148 to 2.788 ns, median 2.388 ns
+     20 SRAM clock pins from 2.198 to 2.508 ns
+     skew 0.640 ns (limit 0.60)
 
 The skew grew from 0.422 ns on global routes to 0.646 ns on the extracted
 wires. The latest sinks are the template SRAM collars' ``dout_q``
@@ -125,7 +154,9 @@ What follows
 ------------
 
 - The remaining ECO rounds, the drive repair, finishing, the stream-out
-  and a whole sign-off, from ``5_4_eco`` where the build folder survives.
+  and a whole sign-off, from ``5_5_eco`` where the build folder survives.
+- Capture mode's pix_clk paths (-0.58 ns in a one-mode session): time
+  them as the sign-off does before the ECO rounds aim at them.
 - The clk tree: bring the template collars' registers earlier (their
   leaf nets cross the SRAM strip's edge) or let the trim aim at the late
   branches, judged on extracted wires.

@@ -46,4 +46,5 @@ b17_clock_tree_global_routes,90a694d,global route,0.002,0.000,-0.246,0,,1487873,
 b17_clock_tree_global_routes,90a694d,detailed route (failed DRT-0222),,,,,,,
 b19_routed,cad51fe,repair on global routes,-0.413,-2.679,-0.051,0,,1496615,92470
 b19_routed,cad51fe,detailed route (extracted),-3.260,-35.978,-0.021,,0,1496953,92532
-b19_routed,cad51fe,first ECO round (func slow only),-0.250,,,,0,1506239,93144
+b19_routed,cad51fe,first ECO round (extracted),-0.328,-3.375,0.010,,0,1506239,93144
+b19_routed,cad51fe,second ECO round (capture slow only),-0.580,-4.680,,,0,1506921,93205

@@ -43,14 +43,15 @@ The chip is not signed off. These runs stand behind the figures below:
   detailed routing stopped on a router error (DRT-0222)
   (`runs/b17_clock_tree_global_routes.rst`).
 - b19: commit cad51fe from an empty build folder through detailed routing
-  and the first ECO round. The DRT-0222 stop came from a tree builder's
+  and two ECO rounds. The DRT-0222 stop came from a tree builder's
   macro tree left without loads; the repair stage now removes such
   buffers and routes the repaired placement again in full. Detailed
   routing gave 0 router markers and no antenna violation; on its
   extracted wires the project's clock check read clk skew 0.646 ns and
-  insertion 2.788 ns, and setup -3.260 ns (func, slow corner), -0.25 ns
-  after the first ECO round. Nothing after that round exists for this
-  tree, and the signed-off figures below are still b16's
+  insertion 2.788 ns, and setup -3.260 ns (func, slow corner); after the
+  second ECO round, skew 0.640 ns, setup -0.12 ns in func and -0.58 ns in
+  capture mode (pix_clk), hold +0.11 ns (one-mode sessions, slow corner).
+  Nothing after that round exists for this tree, and the signed-off figures below are still b16's
   (`runs/b19_routed.rst`).
 - bench, coverage and mutants: `signoff run --only lock,design,bench,coverage,mutants`
   on commit e93c4db, the frozen RTL; every whole sign-off since passed
@@ -131,7 +132,7 @@ Open, each with its figure in `signoff/pending`:
   on a tree net that crosses the template SRAM strip. The tree is the one
   of run b09. The regional tree on main reads 0.422 ns skew on global
   routes (runs b17 and b18) and 0.646 ns on the extracted wires of run
-  b19's detailed routing, 0.639 ns after its first ECO round: the
+  b19's detailed routing, 0.640 ns after its second ECO round: the
   template SRAM collars' registers come latest (2.79 ns), and the ECO's
   clock trim only delays early branches. No whole sign-off exists for it.
 - The sign-off's routing check counts the 44 signal nets' shapes at their
@@ -166,14 +167,15 @@ the IHP SG13G2 kit at `$PDK_ROOT` with the OpenROAD platform files at
 | `make cases` | Regenerates `tests/cases` from the reference model. |
 
 `make ci` gave '6 passed, 0 failed' from a clean clone with an empty
-`HOME` on 15 cores in 20 minutes on commit c363314, beside other runs.
+`HOME` on 15 cores in 25 minutes on commit 7542d29, beside a back-end
+run.
 Run b09 took 2.0 hours from an empty build folder to the end of detailed
 routing (77 minutes of it in detailed routing). After routing, the ECO
 rounds took 75, 42, 37 and 21 minutes (runs b12 to b14), each extraction
 1, the drive repair 17 (b16), finishing and the final report 13 and the
 stream-out about 29. Run b19 took 55 minutes from an empty build
 folder to global routing, 12 for the repair stage, 61 for detailed
-routing and 81 for the first ECO round. A whole sign-off takes 71 to 76 minutes without the
+routing, 81 and 52 for the first two ECO rounds. A whole sign-off takes 71 to 76 minutes without the
 extra rules, most of it in the DRC decks and LVS; it holds about 13 GB,
 so two at once beside a back-end run exhausted the machine's 47 GB.
 `build/` holds every result and can
