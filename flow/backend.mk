@@ -19,13 +19,14 @@ ROUTE_SPEF := $(BUILD)/5_2_route.spef
 CLOCK_DB := $(BUILD)/5_3_clock.odb
 LAST_ECO := 5_7_eco
 ECO_DB := $(BUILD)/$(LAST_ECO).odb
+TRIM_DB := $(BUILD)/5_7_trim.odb
 DRIVE_DB := $(BUILD)/5_8_drive.odb
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_GDS := $(BUILD)/6_final.gds
 
 VIEWS := $(BUILD)/views/fieldfare_chip_slow.lib
 
-.PHONY: scan-stitch cts global-route route clock-eco eco final gds views routed-image check-backend check-backend-selftest signoff
+.PHONY: scan-stitch cts global-route route clock-eco eco trim final gds views routed-image check-backend check-backend-selftest signoff
 
 scan-stitch: $(STITCH_DB)
 cts: $(HOLD_DB)
@@ -33,6 +34,7 @@ global-route: $(GRT_DB)
 route: $(ROUTE_DB)
 clock-eco: $(CLOCK_DB)
 eco: $(ECO_DB)
+trim: $(TRIM_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 views: $(VIEWS) $(FINAL_GDS)
@@ -141,12 +143,26 @@ $(eval $(call extract_stage,5_6_eco,5_6))
 $(eval $(call eco_round,5_6_eco,$(LAST_ECO)))
 $(eval $(call extract_stage,$(LAST_ECO),5_7))
 
-# Buffer the drivers that the last round left over their slew or load limit
-$(BUILD)/5_8_drive.sha: $(ECO_DB) $(BUILD)/$(LAST_ECO).spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
-	$(call stamp,$(ECO_DB) $(BUILD)/$(LAST_ECO).spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/drive.tcl flow/route_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+# Trim clk to the range of its arrivals on the last round's extracted wires:
+# the plan in a session that times the functional mode alone at the slow
+# corner, as the project's clock check does, then the edits with setup and
+# hold repair in a session of every mode and corner
+TRIM_TCL := flow/clock_trim_plan.tcl flow/clock_trim.tcl flow/clock_trim_settings.tcl
+$(BUILD)/5_7_trim.sha: $(ECO_DB) $(BUILD)/$(LAST_ECO).spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(ECO_DB) $(BUILD)/$(LAST_ECO).spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) $(TRIM_TCL) flow/route_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+
+$(TRIM_DB): $(BUILD)/5_7_trim.sha
+	$(call run_stage,5_7_trim_plan,TRIM_IN=$(LAST_ECO) $(OPENROAD) flow/clock_trim_plan.tcl)
+	$(call run_stage,5_7_trim,TRIM_IN=$(LAST_ECO) TRIM_OUT=5_7_trim $(OPENROAD) flow/clock_trim.tcl)
+
+$(eval $(call extract_stage,5_7_trim,5_7_trim))
+
+# Buffer the drivers that the trim left over their slew or load limit
+$(BUILD)/5_8_drive.sha: $(TRIM_DB) $(BUILD)/5_7_trim.spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(TRIM_DB) $(BUILD)/5_7_trim.spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/drive.tcl flow/route_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(DRIVE_DB): $(BUILD)/5_8_drive.sha
-	$(call run_stage,5_8_drive,DRIVE_IN=$(LAST_ECO) $(OPENROAD) flow/drive.tcl)
+	$(call run_stage,5_8_drive,DRIVE_IN=5_7_trim $(OPENROAD) flow/drive.tcl)
 
 $(BUILD)/6_final.sha: $(DRIVE_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
 	$(call stamp,$(DRIVE_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))

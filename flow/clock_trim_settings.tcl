@@ -1,0 +1,21 @@
+# Fieldfare clock trim settings, which both steps of the trim read
+
+# Skew that the trim aims at over the registers, under the specification's
+# 0.6 ns, and the part of the SRAM clock pins' planned lead that it keeps
+# on top. The stages after the trim move clk by a few picoseconds: in run
+# b19 the skew went from 0.646 to 0.639 and 0.640 ns over two ECO rounds.
+set trim_skew_target 0.50
+set trim_sram_lead 0.05
+
+# Delay of one sg13g2_buf_4 in series on a clock net at the slow corner,
+# for the count of buffers and for the room under the top. In run b19 the
+# ECO rounds' delay buffers read 0.131 to 0.153 ns on extracted wires.
+set trim_step 0.14
+set trim_step_high 0.16
+
+# A group may end this far past the top before a removal is tried
+set trim_tolerance 0.02
+
+# Names of the delay buffers that the tree stage and the ECO rounds insert,
+# which the trim may take out again
+set trim_delay_names {^(clock_delay_|eco_.*_clock_delay_|trim_.*_delay_)}
