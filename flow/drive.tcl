@@ -1,4 +1,4 @@
-# Fieldfare drive repair
+# Fieldfare drive repair, with a last setup and hold repair
 
 source flow/common.tcl
 source flow/backend_settings.tcl
@@ -68,6 +68,16 @@ foreach name $pins {
   puts "  [$net getName]: [llength $loads] loads behind drive_buf_$number"
 }
 puts "Buffered [dict size $drivers] drivers"
+
+# Repair setup and hold once more, with the ECO rounds' margins, on the
+# extracted wires of the stage before. The clock trim moves clock edges by
+# a delay buffer each and repairs in a session that has no wire for the nets
+# it creates: on run b19's second ECO round, the trim's trial left setup at
+# -0.053 ns (func, slow corner) on the template threshold registers, where
+# the round before had ended at -0.119 ns on another path.
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 
