@@ -94,6 +94,38 @@ foreach item $trim_insertions {
   puts "Delayed [expr {[llength $sinks] > 0 ? "[llength $sinks] sinks of " : ""}]$name by $count buffers"
 }
 
+# Split each planned clock net: a buffer of the driver's size halfway
+# between the driver and its slow pins takes those pins
+set split 0
+foreach item $trim_splits {
+  lassign $item name sinks
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock driver $name of the plan not found"
+  }
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign $sink sink_inst sink_pin
+    set found [[block] findInst $sink_inst]
+    if {$found eq "NULL" || [$found findITerm $sink_pin] eq "NULL"} {
+      error "clock sink $sink_inst/$sink_pin of the plan not found"
+    }
+    lappend loads [get_pins $sink_inst/$sink_pin]
+    lassign [[[$found findITerm $sink_pin] getBBox] ll] x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+  }
+  lassign [[[$inst findITerm X] getBBox] ll] x y
+  set x [expr {([microns $x] + $sum_x / [llength $sinks]) / 2}]
+  set y [expr {([microns $y] + $sum_y / [llength $sinks]) / 2}]
+  insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins $loads -location [list $x $y] \
+    -buffer_name trim_${trim_out}_split_$split -net_name trim_${trim_out}_split_net_$split
+  puts [format "Split %s: %d pins behind a buffer at %.1f %.1f" $name [llength $sinks] $x $y]
+  incr split
+}
+
 # Repair the setup and hold that the moved clock edges call for
 repair_timing -setup -setup_margin $trim_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $trim_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -109,7 +141,7 @@ write_report $trim_out.txt [concat \
   [list [format "clk before the trim, slow corner, functional mode: sinks from %.3f to %.3f ns" {*}$trim_before] \
     [format "trim top %.3f ns, target skew %.3f ns" $trim_top $trim_skew_target] \
     "delay buffers removed [llength $trim_removals]" "delay buffers inserted $inserted" \
-    "groups short of the target [llength $trim_short]" \
+    "groups short of the target [llength $trim_short]" "clock nets split $split" \
     "cells changed $changed" "nets routed again $rerouted" \
     "router markers $markers" "antenna rounds $rounds" "antenna violations [check_antennas]"] \
   [cell_lines]]

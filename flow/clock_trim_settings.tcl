@@ -19,3 +19,8 @@ set trim_tolerance 0.02
 # Names of the delay buffers that the tree stage and the ECO rounds insert,
 # which the trim may take out again
 set trim_delay_names {^(clock_delay_|eco_.*_clock_delay_|trim_.*_delay_)}
+
+# Clock pin slew at the slow corner above which a net of pix_clk or
+# jtag_tck is split: the sign-off's limit is 150 ps at the typical corner,
+# where run b09's worst pin read 484 ps against 622 ps at the slow corner
+set trim_clock_slew 0.18
