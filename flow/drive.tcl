@@ -44,7 +44,9 @@ global_route -start_incremental
 set touched {}
 set drivers {}
 foreach name $pins {
-  set iterm [[block] findITerm $name]
+  # The report gives the timer's names, in which the database escapes the
+  # brackets of bus and array indices
+  set iterm [[block] findITerm [string map {[ \\[ ] \\]} $name]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "pin $name not found"
   }
