@@ -43,6 +43,10 @@ set drive_buffer sg13g2_buf_8
 global_route -start_incremental
 set touched {}
 set drivers {}
+
+# Find every net first: once a net is buffered, its other listed pins hang
+# on the buffer's new net, which must not be buffered again
+set nets {}
 foreach name $pins {
   # The report gives the timer's names, in which the database escapes the
   # brackets of bus and array indices
@@ -51,10 +55,12 @@ foreach name $pins {
     error "pin $name not found"
   }
   set net [$iterm getNet]
-  set source [driver $net]
-  if {$source eq "NULL" || [dict exists $drivers [$net getName]]} {
-    continue
+  if {[driver $net] ne "NULL"} {
+    dict set nets [$net getName] $net
   }
+}
+foreach net [dict values $nets] {
+  set source [driver $net]
   dict set drivers [$net getName] $source
   set loads {}
   foreach load [$net getITerms] {
