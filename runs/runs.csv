@@ -48,3 +48,8 @@ b19_routed,cad51fe,repair on global routes,-0.413,-2.679,-0.051,0,,1496615,92470
 b19_routed,cad51fe,detailed route (extracted),-3.260,-35.978,-0.021,,0,1496953,92532
 b19_routed,cad51fe,first ECO round (extracted),-0.328,-3.375,0.010,,0,1506239,93144
 b19_routed,cad51fe,second ECO round (capture slow only),-0.580,-4.680,,,0,1506921,93205
+b20_clock_trim,cad51fe,fourth ECO round (extracted; read by the trim),-0.019,-0.019,0.051,,0,1507159,93226
+b20_clock_trim,58c5a3a,clock trim (extracted; read by the drive repair; clk skew 0.537 ns),-0.028,-0.051,0.048,,0,1507712,93256
+b20_clock_trim,58c5a3a,drive repair,,,,,0,1507982,93270
+b20_clock_trim,58c5a3a,final report (extracted),0.031,0.000,0.050,,0,1707813,116760
+b20_clock_trim,58c5a3a,sign-off (SIGNOFF FAIL on a stale pending row),0.027,,0.043,,0,1507982,93270

@@ -14,15 +14,28 @@ JTAG TAP and a March C- memory self-test.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows run b19's routed database after its first ECO round
-(`IMAGE_DB=5_4_eco`, `flow/routed_image.tcl`), with the power grid
-hidden, before filler cells: the template SRAM strips at the top and bottom, the ROI strip
+The picture shows run b20's routed database after the drive repair
+(`IMAGE_DB=5_8_drive`, `flow/routed_image.tcl`), with the power grid
+hidden, before decap and filler cells: the template SRAM strips at the top and bottom, the ROI strip
 above the centre band, the logic between them and the pad ring.
 
 ## Status
 
-The chip is not signed off. These runs stand behind the figures below:
+The chip is not signed off: the whole sign-off of run b20 left only the
+routing check's top-layer item open, a tool row, and failed on one stale
+pending row (see below). These runs stand behind the figures below:
 
+- b20: run b19's build folder, continued with the flow of commit 58c5a3a:
+  the third and fourth ECO rounds (their inputs unchanged since cad51fe),
+  the new clock trim stage, the drive repair, finishing and the
+  stream-out, then `make signoff` on the same commit. The clock trim took
+  clk skew from 0.644 to 0.537 ns. Its sign-off gave SIGNOFF FAIL: 27
+  checks passed, routing open (the tool row) and clocks failed only
+  because its pending row no longer had anything to cover ("nothing fails
+  under the pending row fieldfare:clocks: remove the row"). The row was
+  then removed, with the project's clock skew row, and
+  `signoff run --only clocks` was run on the same database (see
+  `runs/b20_clock_trim.rst`). Its record is `runs/signoff.csv`.
 - b16: the flow of commit c363314, the stages that `make gds` runs on it:
   run b09's routed database (the flow on commit b3c2453 to detailed
   routing, from an empty build folder), four ECO rounds on the extracted
@@ -51,8 +64,7 @@ The chip is not signed off. These runs stand behind the figures below:
   insertion 2.788 ns, and setup -3.260 ns (func, slow corner); after the
   second ECO round, skew 0.640 ns, setup -0.12 ns in func and -0.58 ns in
   capture mode (pix_clk), hold +0.11 ns (one-mode sessions, slow corner).
-  Nothing after that round exists for this tree, and the signed-off figures below are still b16's
-  (`runs/b19_routed.rst`).
+  Run b20 continued this build folder (`runs/b19_routed.rst`).
 - bench, coverage and mutants: `signoff run --only lock,design,bench,coverage,mutants`
   on commit e93c4db, the frozen RTL; every whole sign-off since passed
   bench, coverage and mutants again.
@@ -63,25 +75,25 @@ The chip is not signed off. These runs stand behind the figures below:
 | Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass, 31 s | e93c4db |
 | Line and branch coverage | 90% | 99.7% and 99.0% | e93c4db |
 | Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | e93c4db |
-| Instances after scan insertion | about 32,000 | 83,895 cells placed, 94,045 routed without fill and decap | b09, b16 |
+| Instances after scan insertion | about 32,000 | 83,895 cells placed (b09); 93,270 routed without fill and decap, 116,760 with decap | b09, b20 |
 | Lane count | 12 to 20 | 16 | specification, section Floorplan |
-| Setup, slow corner, extracted | no negative slack | +0.011 ns in the sign-off (func, capture, bist); +0.028 ns in the flow's final report. b12: -0.660 ns | b16 |
-| Hold, every mode and corner | no negative slack | +0.045 ns at worst in the sign-off; +0.053 ns fast in the flow's final report | b16 |
-| Slew and load limits | none over | none over at any corner (the drive repair buffered 2 drivers); b14: 1 and 1 pin, b12: 6 and 2 | b16 |
-| clk insertion and skew | at most 3.5 ns and 0.6 ns | 3.395 ns and 0.969 ns over every sink (project check; registers 2.559 to 3.395 ns, SRAM clock pins 2.426 to 2.998 ns); b09: 3.388 and 0.958 | b16 |
-| Clock-pin slew | at most 150 ps, typical corner | 18 of 10,720 pins over, 462 ps at worst | b16 |
-| Hold cells | under 8% of cell area | 1.37% (1,269 cells) | b16 |
-| Core utilization | 53% | 48.4% floorplan, 53.12% routed (cells and SRAMs over core) | b09, b16 |
+| Setup, slow corner, extracted | no negative slack | +0.027 ns in the sign-off (func, capture, bist); +0.031 ns in the flow's final report. b16: +0.011 ns | b20 |
+| Hold, every mode and corner | no negative slack | +0.043 ns at worst in the sign-off (fast corner); +0.050 ns in the flow's final report | b20 |
+| Slew and load limits | none over | none over at any corner (the sign-off's electrical check, 37 of 37 items; the drive repair buffered 8 drivers) | b20 |
+| clk insertion and skew | at most 3.5 ns and 0.6 ns | 2.735 ns and 0.537 ns over every sink (project check; registers 2.237 to 2.735 ns, SRAM clock pins 2.198 to 2.506 ns); b16: 3.395 and 0.969. The sign-off's figure `clock_skew_ns` reads 1.021 ns; its clocks check, which holds port-register skew and clock-pin slew, passed its items | b20 |
+| Clock-pin slew | at most 150 ps, typical corner | 0 of 10,720 pins over, 118.8 ps at worst (sign-off); b16: 18 over | b20 |
+| Hold cells | under 8% of cell area | 1.00% (910 cells, project check) | b20 |
+| Core utilization | 53% | 48.4% floorplan, 52.72% routed (cells and SRAMs over core) | b09, b20 |
 | Core and die | derived | 2,388.96 um and 3,114.72 um square | b09 |
-| Scan chains | 8, within 2% | 1,322 to 1,323 flops (0.08%), 6 lockup latches, shift simulated on the final netlist | b16 |
-| Global-route overflow, router markers | none | 0 and 0 (routing, every ECO round, drive repair and finishing) | b09, b16 |
-| DRC | no marker | none in the main deck, density rules met (with dummy metal) | b16 |
-| LVS | clean | 21 of 21 items | b16 |
-| Memory self-test on the final netlist | within 10,000 cycles | 5,132 cycles, all ten SRAMs pass, IDCODE 0x1F1E0001 | b16 |
-| No unknown output after reset, final netlist | none | none in 2,804 samples | b16 |
-| Static drop with the self-test's activity | at most 2% | 0.846% VDD, 0.577% VSS at 164 mW with the self-test's activity (project check); 0.39% VDD, 0.29% VSS at 66.5 mW with the bench workload (sign-off) | b16 |
-| Signal routing layers | Metal1 to Metal5 | Metal2 to Metal5 in the core; 44 signal nets reach TopMetal2 at their bond pads, by ports and the bridges from the I/O cells (88 bridge shapes, each inside its bond pad and I/O cell) | b16 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; open: routing (a tool row), clocks; not applicable: lock (the run's checkout stood apart from the locked limits, which runs from the project's folder pass), frozen, rebuilt, levels, faults, record (written by the run) | b16 |
+| Scan chains | 8, within 2% | 1,322 to 1,323 flops (0.08%), 6 lockup latches, shift simulated on the final netlist | b20 |
+| Global-route overflow, router markers | none | 0 and 0 (routing, every ECO round, the trim, drive repair and finishing); the sign-off's routing check: 0 opens, 0 shorts, 0 rule violations | b19, b20 |
+| DRC | no marker | none (591 KLayout rules with density, with dummy metal) | b20 |
+| LVS | clean | 21 of 21 items | b20 |
+| Memory self-test on the final netlist | within 10,000 cycles | 5,132 cycles, all ten SRAMs pass, IDCODE 0x1F1E0001 | b20 |
+| No unknown output after reset, final netlist | none | none in 2,804 samples | b20 |
+| Static drop with the self-test's activity | at most 2% | 0.775% VDD, 0.498% VSS at 157 mW with the self-test's activity (project check); 0.33% VDD, 0.23% VSS at 59.4 mW with the bench workload (sign-off) | b20 |
+| Signal routing layers | Metal1 to Metal5 | Metal2 to Metal5 in the core; 44 signal nets reach TopMetal2 at their bond pads, by ports and the bridges from the I/O cells (88 bridge shapes, each inside its bond pad and I/O cell) | b20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed; failed: clocks, on its stale pending row alone; open: routing (a tool row); not applicable: frozen, rebuilt, levels, faults, record (written by the run). Then `signoff run --only clocks` with the row removed: PASS, 38 of 38 items (SIGNOFF PARTIAL, as every `--only` run) | b20 |
 
 Closed:
 
@@ -91,18 +103,24 @@ Closed:
   over 99%, and 26 of 30 mutants caught. The four survivors change
   nothing that the pins can show, as `tb/README.rst` explains.
 - The flow from synthesis to a routed, filled and sealed GDS, with a timing
-  ECO in four rounds on the extracted wires and a drive repair stage after
-  them, the hand-off views (`make views`), and `make signoff`, which
+  ECO in four rounds on the extracted wires, a clock trim stage and a
+  drive repair stage (with a last setup and hold repair) after them, the hand-off views (`make views`), and `make signoff`, which
   rebuilds the chip and runs the sign-off command with the project's own
   checks. The back end extracts one SPEF for each corner, scaled from the
   platform's nominal rules by 1.11 (slow), 0.89 (fast) and 1.0 (typical),
   resistance and capacitance alike; the sign-off scales capacitance alone,
-  by 1.12 and 0.88. In run b16 the flow's final setup figure lay
-  0.017 ns above the sign-off's.
+  by 1.12 and 0.88. In run b20 the flow's final setup figure lay
+  0.004 ns above the sign-off's (b16: 0.017 ns).
 - Setup and hold in every mode at the slow, typical and fast corners, slew
   and load limits, LVS, DRC with the density rules, the power grid, static
   drop, equivalence and the comparison of the final netlist with the RTL
-  pass the sign-off in run b16.
+  pass the sign-off in run b20, as they did in b16.
+- The clk tree: the regional tree, balanced on global routes, then the
+  clock trim stage (`flow/clock_trim_plan.tcl`, `flow/clock_trim.tcl`)
+  after the ECO rounds, which times clk as the project's clock check does
+  and aims at the range of its arrivals. Run b20: insertion 2.735 ns, skew
+  0.537 ns over every sink, no clock pin over 150 ps at the typical
+  corner, and the sign-off's clocks check has nothing left to fail.
 - Synthesis keeps the register names of the RTL's arrays, so that the
   sign-off's comparison of the final netlist with the RTL pairs every
   register.
@@ -126,24 +144,18 @@ a failing test.
 
 Open, each with its figure in `signoff/pending`:
 
-- The clk skew is 0.969 ns against 0.6 ns (b16's project check), from
-  the SRAM clock pin of `u_roi0` to the template SRAM collars' registers,
-  and 18 clock pins are over the 150 ps slew limit at the typical corner,
-  on a tree net that crosses the template SRAM strip. The tree is the one
-  of run b09. The regional tree on main reads 0.422 ns skew on global
-  routes (runs b17 and b18) and 0.646 ns on the extracted wires of run
-  b19's detailed routing, 0.640 ns after its second ECO round: the
-  template SRAM collars' registers come latest (2.79 ns), and the ECO's
-  clock trim only delays early branches. No whole sign-off exists for it.
+- No whole sign-off has yet run with the pending list as it now stands:
+  b20's whole run failed its clocks check on the stale clocks row alone,
+  and only `signoff run --only clocks` ran after the row was removed.
 - The sign-off's routing check counts the 44 signal nets' shapes at their
   bond pads on TopMetal1 and TopMetal2 as wires above Metal5; signoff
-  1.6d did so again in every whole run since b09. This stands in
+  1.6d did so again in every whole run since b09, b20's included. This stands in
   `signoff/pending` as a tool row, and `scripts/check_layers.py` stands in
   for it.
 - The instance count is nearly three times the requirements' estimate of
   32,000. The specification's Floorplan section explains why LANES stays
   at 16.
-The records in `runs/` (`b12_sixth_pass.rst` to `b19_routed.rst`, and
+The records in `runs/` (`b12_sixth_pass.rst` to `b20_clock_trim.rst`, and
 the earlier passes) trace each of these to its cause and list what the
 next pass changes.
 
@@ -160,7 +172,7 @@ the IHP SG13G2 kit at `$PDK_ROOT` with the OpenROAD platform files at
 | `make ci` | The test command: model self-test, the dummy metal check's selftest, case check, bench and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database. Prints `N passed, N failed`. |
 | `make bench` | The top-level bench through `signoff run --only lock,design,bench`. |
 | `make place` | Synthesis, scan replacement, floorplan, power grid and placement, with timing reports in `build/fieldfare/reports`. |
-| `make route`, `make gds` | The back end: chain stitching, clock trees, hold repair, spare cells, global and detailed routing, the timing ECO in four rounds on the extracted wires, the drive repair, decap and fill cells, metal fill with dummy metal, the seal ring and the GDS. `make clock-eco` runs the earlier clock balancing ECO as a trial. |
+| `make route`, `make gds` | The back end: chain stitching, clock trees, hold repair, spare cells, global and detailed routing, the timing ECO in four rounds on the extracted wires, the clock trim (`make trim`), the drive repair, decap and fill cells, metal fill with dummy metal, the seal ring and the GDS. `make clock-eco` runs the earlier clock balancing ECO as a trial. |
 | `make views` | The hand-off views beside the GDS, the final netlist and SPEFs in `build/fieldfare`: a timing model for each corner, the abstract LEF and each mode's flat SDC, in `build/fieldfare/views`. |
 | `make signoff` | Rebuilds the chip to GDS, then runs `signoff run signoff/fieldfare.toml` and the project's checks (`scripts/signoff.sh`), each with its run on a bad input. |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets. |
@@ -175,8 +187,10 @@ rounds took 75, 42, 37 and 21 minutes (runs b12 to b14), each extraction
 1, the drive repair 17 (b16), finishing and the final report 13 and the
 stream-out about 29. Run b19 took 55 minutes from an empty build
 folder to global routing, 12 for the repair stage, 61 for detailed
-routing, 81 and 52 for the first two ECO rounds. A whole sign-off takes 71 to 76 minutes without the
-extra rules, most of it in the DRC decks and LVS; it holds about 13 GB,
+routing, 81, 52, 38 and 33 for the four ECO rounds; in run b20 the clock
+trim took 34 minutes, the drive repair with its setup and hold repair 26,
+finishing and the final report 12 and the stream-out 29. A whole sign-off takes 71 to 88 minutes (b20: 88, with the DRC deck last)
+without the extra rules, most of it in the DRC decks and LVS; it holds about 13 GB,
 so two at once beside a back-end run exhausted the machine's 47 GB.
 `build/` holds every result and can
 be deleted; make rebuilds each stage when the content of its inputs changes.
