@@ -59,25 +59,41 @@ foreach name $trim_removals {
   puts "Removed $name, [llength $loads] loads to [$input getName]"
 }
 
+# The plan's cells and pins, found by their database names
+proc plan_inst {name} {
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock driver $name of the plan not found"
+  }
+  return $inst
+}
+
+# The timer's pins of a plan's sinks, each with its place in microns
+proc plan_sinks {sinks} {
+  set found {}
+  foreach sink $sinks {
+    lassign $sink sink_inst sink_pin
+    set inst [[block] findInst $sink_inst]
+    if {$inst eq "NULL" || [$inst findITerm $sink_pin] eq "NULL"} {
+      error "clock sink $sink_inst/$sink_pin of the plan not found"
+    }
+    lassign [[[$inst findITerm $sink_pin] getBBox] ll] x y
+    lappend found [list [get_pins $sink_inst/$sink_pin] [microns $x] [microns $y]]
+  }
+  return $found
+}
+
 # Put the planned delay buffers in series ahead of each group's driver, or
 # ahead of the group's sinks alone where the plan lists them, beside the
 # first of them
 set inserted 0
 foreach item $trim_insertions {
   lassign $item name count sinks
-  set inst [[block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "clock driver $name of the plan not found"
-  }
+  set inst [plan_inst $name]
   if {[llength $sinks] > 0} {
     set loads {}
-    foreach sink $sinks {
-      lassign $sink sink_inst sink_pin
-      set found [[block] findInst $sink_inst]
-      if {$found eq "NULL" || [$found findITerm $sink_pin] eq "NULL"} {
-        error "clock sink $sink_inst/$sink_pin of the plan not found"
-      }
-      lappend loads [get_pins $sink_inst/$sink_pin]
+    foreach sink [plan_sinks $sinks] {
+      lappend loads [lindex $sink 0]
     }
     lassign [[[block] findInst [lindex $sinks 0 0]] getLocation] x y
   } else {
@@ -99,23 +115,15 @@ foreach item $trim_insertions {
 set split 0
 foreach item $trim_splits {
   lassign $item name sinks
-  set inst [[block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "clock driver $name of the plan not found"
-  }
+  set inst [plan_inst $name]
   set loads {}
   set sum_x 0.0
   set sum_y 0.0
-  foreach sink $sinks {
-    lassign $sink sink_inst sink_pin
-    set found [[block] findInst $sink_inst]
-    if {$found eq "NULL" || [$found findITerm $sink_pin] eq "NULL"} {
-      error "clock sink $sink_inst/$sink_pin of the plan not found"
-    }
-    lappend loads [get_pins $sink_inst/$sink_pin]
-    lassign [[[$found findITerm $sink_pin] getBBox] ll] x y
-    set sum_x [expr {$sum_x + [microns $x]}]
-    set sum_y [expr {$sum_y + [microns $y]}]
+  foreach sink [plan_sinks $sinks] {
+    lassign $sink pin x y
+    lappend loads $pin
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
   lassign [[[$inst findITerm X] getBBox] ll] x y
   set x [expr {([microns $x] + $sum_x / [llength $sinks]) / 2}]
