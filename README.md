@@ -35,7 +35,10 @@ pending row (see below). These runs stand behind the figures below:
   under the pending row fieldfare:clocks: remove the row"). The row was
   then removed, with the project's clock skew row, and
   `signoff run --only clocks` was run on the same database (see
-  `runs/b20_clock_trim.rst`). Its record is `runs/signoff.csv`.
+  `runs/b20_clock_trim.rst`). Its record is `runs/signoff.csv`. The
+  later commit 0ae534f only gathers the trim's lookups of the plan's cells
+  into two procedures; it was run on a trial database through the edit
+  step, not in a whole run.
 - b16: the flow of commit c363314, the stages that `make gds` runs on it:
   run b09's routed database (the flow on commit b3c2453 to detailed
   routing, from an empty build folder), four ECO rounds on the extracted
