@@ -182,8 +182,7 @@ the IHP SG13G2 kit at `$PDK_ROOT` with the OpenROAD platform files at
 | `make cases` | Regenerates `tests/cases` from the reference model. |
 
 `make ci` gave '6 passed, 0 failed' from a clean clone with an empty
-`HOME` on 15 cores in 25 minutes on commit 7542d29, beside a back-end
-run.
+`HOME` on 15 cores in 25 minutes on commit c28bdda.
 Run b09 took 2.0 hours from an empty build folder to the end of detailed
 routing (77 minutes of it in detailed routing). After routing, the ECO
 rounds took 75, 42, 37 and 21 minutes (runs b12 to b14), each extraction
