@@ -46,7 +46,8 @@ pending row (see below). These runs stand behind the figures below:
   metal, then `make signoff` on the same commit. Stages up to the
   fourth ECO round were copied from runs b12 to b14, whose stamps matched.
   Its sign-off gave SIGNOFF OPEN, with only the clock tree and a tool
-  row open, and its record is `runs/signoff.csv`.
+  row open; its record in `runs/signoff.csv` was replaced by b20's (commit
+  1f8d84b).
 - b12, b13 and b14: the same flow with two, three and four ECO rounds and
   no drive repair, each with a whole sign-off (SIGNOFF OPEN: 25 checks
   passed, open routing, clocks and electrical, and slack in b12).
