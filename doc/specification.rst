@@ -423,14 +423,21 @@ Floorplan
 ---------
 
 The first synthesis at LANES = 16 gave 72,650 standard cells after scan
-replacement, with 10,710 scan flops, and 1.26 mm2 of cell area. With
-1.50 mm2 of SRAM, 53% utilization needs a core of 5.21 mm2. The floorplan
-script computes the core from the synthesized cell area, taking each flop
-at its scan twin's area, and rounds it up to whole rows and sites: 2,298 um
-square. The pad ring adds 70 um of seal-ring space, a 70 um bond pad, the
-180 um pad and about 40 um for the core ring on each side, so the die is
-3,024 um square with pads at about 170 um pitch. Placement adds buffers and
-ties to 84,655 cells and 1.36 mm2 (54.1%).
+replacement, with 10,710 scan flops, and 1.26 mm2 of cell area.
+
+The outline was frozen with the RTL. At freeze, scan replacement gave
+71,900 standard cells and 1,261,741 um2 of cell area, beside 1,501,024 um2
+of SRAM. Clock trees, hold cells, antenna diodes and repair buffers grow
+the cell area by about 1.20 times from there to the routed design (run
+b07), so 53% utilization of the routed design needs a core of
+(1,261,741 x 1.20 + 1,501,024) / 0.53 = 5,688,893 um2, 2,385.1 um square.
+Rounded up to the 30.24 um grid, which is whole sites (0.48 um) and whole
+rows (3.78 um) both, that is 79 steps, 2,388.96 um square. The pad ring
+adds 70 um of seal-ring space, a 70 um bond pad, the 180 um pad and 40 um
+for the core ring on each side, 360 um, rounded up to 12 grid steps
+(362.88 um). The die is therefore 3,114.72 um square, 9,701,480 um2, with
+pads at about 170 um pitch. The floorplan places this outline whatever a
+later synthesis gives, and reports the utilization that it leaves.
 
 The plan's estimate was 32,000 instances, about 0.80 mm2, and a core of
 2,140 um. The scorer alone takes 21,000 to 32,000 cells (depending on how

@@ -18,13 +18,11 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Size a square core for the target utilization of the routed design, with
-# the cell area grown as settings.tcl gives, on a 30.24 um grid, which is
-# whole sites (0.48 um) and whole rows (3.78 um) both, and round the ring
-# margin up to the same grid so that the rows start at the core edge
+# Place the frozen outline on a 30.24 um grid, which is whole sites
+# (0.48 um) and whole rows (3.78 um) both, with the ring margin rounded up to
+# the same grid so that the rows start at the core edge
 set core_grid 30.24
-set core_needed [expr {($cell_area * $cell_area_growth + $macro_area) / $target_utilization}]
-set core_side [expr {ceil(sqrt($core_needed) / $core_grid) * $core_grid}]
+set core_side [expr {$core_grid_count * $core_grid}]
 set margin [expr {$sealring_offset + $bondpad_size + $io_length + $core_ring_space}]
 set margin [expr {ceil($margin / $core_grid) * $core_grid}]
 set die_side [expr {$core_side + 2 * $margin}]

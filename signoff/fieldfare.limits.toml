@@ -100,3 +100,9 @@ max = 1056
 [[goal]]
 figure = "macro_area_um2"
 min = 1501000
+
+# Outline at RTL freeze: 3,114.72 um square, the die that the core at 53%
+# utilization gives (52.72% routed)
+[[goal]]
+figure = "die_area_um2"
+max = 9701500
