@@ -184,8 +184,13 @@ falling edge after the last bit of a read byte already takes the next
 address, so a read burst that ends just before ``RES_X`` clears
 ``RESULT_NEW``. A
 transfer that ends in the middle of a byte has no effect for that byte.
-``spi_miso`` is low during the command and address bytes and while
-``spi_cs_n`` is high.
+``spi_miso`` is driven at all times by a push-pull output pad, never
+released to high impedance. It is low during the command and address
+bytes, and while ``spi_cs_n`` is high. After ``spi_cs_n`` rises it goes
+low within 5 ``clk`` cycles (42 ns at 120 MHz) plus the output pad's
+delay, because ``spi_cs_n`` is seen through its synchronizer. The SPI bus
+therefore cannot be shared with another slave, and ``spi_miso`` must be
+wired to the host alone.
 
 After ``rst_n`` is released the slave ignores the bus until it has sampled
 ``spi_cs_n`` high, so a transfer that is already open when the reset ends
@@ -231,7 +236,8 @@ endian. All fields reset to the values given when ``rst_n`` is asserted.
      - Write 1 to a bit to act, reads as 0. bit 0 ``START``: start a
        search. bit 1 ``TMPL_VALID``: mark the templates valid. bit 2
        ``TMPL_INVALID``: mark them invalid. bit 3 ``RANGE_COMMIT``: copy
-       the staged search range to the committed range.
+       the staged search range to the committed range. bit 4
+       ``ROI_COMMIT``: copy the staged ROI origin to the committed origin.
    * - 0x04
      - ``STATUS``
      - R
@@ -241,7 +247,8 @@ endian. All fields reset to the values given when ``rst_n`` is asserted.
        marked valid. bit 3 ``BIST_BUSY``: self-test running. bit 4
        ``FRAME_WAITING``: a full frame waits. bit 5 ``CAPTURING``: a frame
        is being captured. bit 6 ``RESULT_ANY``: a result exists since
-       reset.
+       reset. bit 7 ``ROI_PENDING``: a committed ROI origin has not yet
+       reached the pixel clock domain.
    * - 0x05
      - ``BUFFERS``
      - R
@@ -265,12 +272,12 @@ endian. All fields reset to the values given when ``rst_n`` is asserted.
      - ``ROI_X``
      - RW
      - 0
-     - Column of the ROI's first pixel in the camera line (12 bits).
+     - Staged column of the ROI's first pixel in the camera line (12 bits).
    * - 0x0A, 0x0B
      - ``ROI_Y``
      - RW
      - 0
-     - Line of the ROI's first row in the camera frame (12 bits).
+     - Staged line of the ROI's first row in the camera frame (12 bits).
    * - 0x0C
      - ``X_FIRST``
      - RW
@@ -447,10 +454,38 @@ line. The ROI is the 64 x 64 window whose first pixel is camera pixel
 y * 8 + x / 8, byte x mod 8 (bits 8 * (x mod 8) + 7 down to 8 * (x mod 8)).
 
 Capture starts only on a rising edge of ``pix_fval`` seen while
-``CAPTURE_EN`` is set, with the self-test idle. ``ROI_X`` and ``ROI_Y`` are
-taken at that edge and hold for the frame. Change them between frames,
-because a change within about three ``pix_clk`` cycles of a frame start
-can be taken in part. Pixels are packed eight to a
+``CAPTURE_EN`` is set, with the self-test idle. Each frame takes the
+committed ROI origin at that edge and holds it to the frame's end.
+
+``ROI_X`` and ``ROI_Y`` are staging registers, and writing them has no
+effect on capture. ``COMMAND.ROI_COMMIT`` copies both, in the cycle that
+the command byte is written, to the committed origin, which then passes
+to ``pix_clk`` as one 24-bit value behind a synchronized toggle, so a frame
+never uses part of one origin and part of another. The origin can be
+moved while the camera runs, and you do not need to know where the frame
+starts fall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rising edge of ``pix_fval``
+     - Origin used by the frame
+   * - Before the commit is written
+     - The previous committed origin
+   * - 6 ``pix_clk`` cycles or more after the commit is written, with
+       no earlier commit pending
+     - The new committed origin
+   * - In between
+     - Either of the two, whole
+
+``STATUS.ROI_PENDING`` is set from the commit until the pixel clock domain
+has taken the origin and acknowledged it. A commit made while another is
+pending is kept and passed on as soon as the first is acknowledged, so the
+last commit always reaches ``pix_clk``. While ``pix_clk`` is stopped the
+commit waits, and ``ROI_PENDING`` stays set. Reset sets the staged and the
+committed origin to (0, 0).
+
+Pixels are packed eight to a
 word and written as whole words. An ROI line counts only when all 64 of its
 pixels arrived, and the pixel packer is cleared at every line end. A frame
 completes at the end of its 64th ROI line, when all 64 ROI lines counted.

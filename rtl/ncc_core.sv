@@ -65,8 +65,10 @@ module ncc_core #(
     logic [4:0]  range_y_last;
     logic [4:0]  range_t_first;
     logic [4:0]  range_t_last;
-    logic [11:0] roi_x;
-    logic [11:0] roi_y;
+    logic [11:0] roi_held_x;
+    logic [11:0] roi_held_y;
+    logic        roi_request;
+    logic        roi_acknowledge;
     logic        stat_wr;
     logic [4:0]  stat_index;
     logic [17:0] stat_sum;
@@ -216,8 +218,10 @@ module ncc_core #(
         .range_y_last     (range_y_last),
         .range_t_first    (range_t_first),
         .range_t_last     (range_t_last),
-        .roi_x            (roi_x),
-        .roi_y            (roi_y),
+        .roi_held_x       (roi_held_x),
+        .roi_held_y       (roi_held_y),
+        .roi_request      (roi_request),
+        .roi_acknowledge  (roi_acknowledge),
         .stat_wr          (stat_wr),
         .stat_index       (stat_index),
         .stat_sum         (stat_sum),
@@ -275,8 +279,10 @@ module ncc_core #(
         .clk            (clk),
         .rst_n          (rst_core_n),
         .capture_en     (capture_en),
-        .roi_x          (roi_x),
-        .roi_y          (roi_y),
+        .roi_held_x     (roi_held_x),
+        .roi_held_y     (roi_held_y),
+        .roi_request    (roi_request),
+        .roi_acknowledge (roi_acknowledge),
         .bist_running   (bist_running),
         .word_wr_en     (word_wr_en),
         .word_wr_addr   (word_wr_addr),

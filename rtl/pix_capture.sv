@@ -12,8 +12,10 @@ module pix_capture (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        capture_en,
-    input  logic [11:0] roi_x,
-    input  logic [11:0] roi_y,
+    input  logic [11:0] roi_held_x,
+    input  logic [11:0] roi_held_y,
+    input  logic        roi_request,
+    output logic        roi_acknowledge,
     input  logic        bist_running,
     output logic        word_wr_en,
     output logic [8:0]  word_wr_addr,
@@ -31,6 +33,8 @@ module pix_capture (
     logic        fval_prev;
     logic        capture_en_pix;
     logic        bist_pix;
+    logic        roi_request_sync;
+    logic        roi_taken;
     logic [11:0] roi_x_pix;
     logic [11:0] roi_y_pix;
     logic [11:0] roi_x_frame;
@@ -109,15 +113,37 @@ module pix_capture (
         .data_out (bist_pix)
     );
 
+    // Cross the origin request toggle
     sync_2ff #(
-        .WIDTH       (24),
-        .RESET_VALUE (24'd0)
-    ) u_origin_sync (
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+    ) u_roi_request_sync (
         .clk      (pix_clk),
         .rst_n    (pix_rst_n),
-        .data_in  ({roi_y, roi_x}),
-        .data_out ({roi_y_pix, roi_x_pix})
+        .data_in  (roi_request),
+        .data_out (roi_request_sync)
     );
+
+    // Take the held origin whole as the toggle changes, and acknowledge it in the same edge
+    assign roi_taken = roi_request_sync != roi_acknowledge;
+
+    always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+        if (!pix_rst_n) begin
+            roi_acknowledge <= 1'b0;
+        end else begin
+            roi_acknowledge <= roi_request_sync;
+        end
+    end
+
+    always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+        if (!pix_rst_n) begin
+            roi_x_pix <= 12'd0;
+            roi_y_pix <= 12'd0;
+        end else if (roi_taken) begin
+            roi_x_pix <= roi_held_x;
+            roi_y_pix <= roi_held_y;
+        end
+    end
 
     // Arm on a rising frame valid while enabled and the self-test is idle
     assign arm        = fval_q && !fval_prev && capture_en_pix && !bist_pix && !capturing;

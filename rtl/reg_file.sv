@@ -24,8 +24,12 @@ module reg_file (
     output logic [4:0]  range_y_last,
     output logic [4:0]  range_t_first,
     output logic [4:0]  range_t_last,
-    output logic [11:0] roi_x,
-    output logic [11:0] roi_y,
+
+    // ROI origin handshake to pix_clk
+    output logic [11:0] roi_held_x,
+    output logic [11:0] roi_held_y,
+    output logic        roi_request,
+    input  logic        roi_acknowledge,
 
     // Template statistics store
     output logic        stat_wr,
@@ -127,6 +131,16 @@ module reg_file (
     logic        write_error;
     logic        write_tmpl_data;
     logic        write_stat_store;
+    logic        write_roi_commit;
+    logic [11:0] roi_staged_x;
+    logic [11:0] roi_staged_y;
+    logic [11:0] roi_commit_x;
+    logic [11:0] roi_commit_y;
+    logic        roi_waiting;
+    logic        roi_acknowledge_sync;
+    logic        roi_busy;
+    logic        roi_launch;
+    logic        roi_pending;
 
     // Decode writes
     assign write_control    = bus_write && (bus_addr == 8'h02);
@@ -134,6 +148,7 @@ module reg_file (
     assign write_error      = bus_write && (bus_addr == 8'h06);
     assign write_tmpl_data  = bus_write && (bus_addr == 8'h16);
     assign write_stat_store = bus_write && (bus_addr == 8'h1E);
+    assign write_roi_commit = write_command && bus_wdata[4];
 
     // Template and statistics writes wait for an idle engine and self-test
     assign write_blocked = busy || bist_running;
@@ -196,27 +211,78 @@ module reg_file (
         end
     end
 
+    // Committed ROI origin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            roi_commit_x <= 12'd0;
+            roi_commit_y <= 12'd0;
+        end else if (write_roi_commit) begin
+            roi_commit_x <= roi_staged_x;
+            roi_commit_y <= roi_staged_y;
+        end
+    end
+
+    // Bring the acknowledge toggle back from pix_clk
+    sync_2ff #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+    ) u_roi_acknowledge_sync (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .data_in  (roi_acknowledge),
+        .data_out (roi_acknowledge_sync)
+    );
+
+    // Launch a waiting commit once the last one is acknowledged. The held origin
+    // changes only here, so it stays still while pix_clk takes it.
+    assign roi_busy    = roi_request != roi_acknowledge_sync;
+    assign roi_launch  = roi_waiting && !roi_busy;
+    assign roi_pending = roi_waiting || roi_busy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            roi_held_x  <= 12'd0;
+            roi_held_y  <= 12'd0;
+            roi_request <= 1'b0;
+        end else if (roi_launch) begin
+            roi_held_x  <= roi_commit_x;
+            roi_held_y  <= roi_commit_y;
+            roi_request <= !roi_request;
+        end
+    end
+
+    // Keep a commit that lands in the launch cycle waiting for the next one
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            roi_waiting <= 1'b0;
+        end else if (write_roi_commit) begin
+            roi_waiting <= 1'b1;
+        end else if (roi_launch) begin
+            roi_waiting <= 1'b0;
+        end
+    end
+
     // Plain read-write registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            roi_x       <= 12'd0;
-            roi_y       <= 12'd0;
-            x_first     <= 5'd0;
-            x_last      <= 5'd31;
-            y_first     <= 5'd0;
-            y_last      <= 5'd31;
-            t_first     <= 5'd0;
-            t_last      <= 5'd31;
-            match_level <= 16'h8000;
-            stat_index  <= 5'd0;
-            stat_sum    <= 18'd0;
-            stat_energy <= 26'd0;
+            roi_staged_x <= 12'd0;
+            roi_staged_y <= 12'd0;
+            x_first      <= 5'd0;
+            x_last       <= 5'd31;
+            y_first      <= 5'd0;
+            y_last       <= 5'd31;
+            t_first      <= 5'd0;
+            t_last       <= 5'd31;
+            match_level  <= 16'h8000;
+            stat_index   <= 5'd0;
+            stat_sum     <= 18'd0;
+            stat_energy  <= 26'd0;
         end else if (bus_write) begin
             case (bus_addr)
-                8'h08: roi_x[7:0]         <= bus_wdata;
-                8'h09: roi_x[11:8]        <= bus_wdata[3:0];
-                8'h0A: roi_y[7:0]         <= bus_wdata;
-                8'h0B: roi_y[11:8]        <= bus_wdata[3:0];
+                8'h08: roi_staged_x[7:0]  <= bus_wdata;
+                8'h09: roi_staged_x[11:8] <= bus_wdata[3:0];
+                8'h0A: roi_staged_y[7:0]  <= bus_wdata;
+                8'h0B: roi_staged_y[11:8] <= bus_wdata[3:0];
                 8'h0C: x_first            <= bus_wdata[4:0];
                 8'h0D: x_last             <= bus_wdata[4:0];
                 8'h0E: y_first            <= bus_wdata[4:0];
@@ -368,13 +434,13 @@ module reg_file (
             8'h00:   bus_rdata = CHIP_ID;
             8'h01:   bus_rdata = REVISION;
             8'h02:   bus_rdata = {5'd0, prune_en, capture_en, auto_start};
-            8'h04:   bus_rdata = {1'b0, result_any, capturing, frame_waiting, bist_running, tmpl_valid, result_new, busy};
+            8'h04:   bus_rdata = {roi_pending, result_any, capturing, frame_waiting, bist_running, tmpl_valid, result_new, busy};
             8'h05:   bus_rdata = {4'd0, buffer_state};
             8'h06:   bus_rdata = error;
-            8'h08:   bus_rdata = roi_x[7:0];
-            8'h09:   bus_rdata = {4'd0, roi_x[11:8]};
-            8'h0A:   bus_rdata = roi_y[7:0];
-            8'h0B:   bus_rdata = {4'd0, roi_y[11:8]};
+            8'h08:   bus_rdata = roi_staged_x[7:0];
+            8'h09:   bus_rdata = {4'd0, roi_staged_x[11:8]};
+            8'h0A:   bus_rdata = roi_staged_y[7:0];
+            8'h0B:   bus_rdata = {4'd0, roi_staged_y[11:8]};
             8'h0C:   bus_rdata = {3'd0, x_first};
             8'h0D:   bus_rdata = {3'd0, x_last};
             8'h0E:   bus_rdata = {3'd0, y_first};

@@ -116,8 +116,13 @@ reason = "pixel word and address, held in pix_clk for eight pixels and taken in 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_regs*capture_en*", "*u_regs*roi_x*", "*u_regs*roi_y*"]
-reason = "CAPTURE_EN and the ROI origin through sync_2ff in pix_clk, where the origin is taken only at a frame start and the host changes it between frames"
+from = ["*u_regs*capture_en*", "*u_regs*roi_request*", "*u_capture*roi_acknowledge*"]
+reason = "CAPTURE_EN and the ROI origin's request toggle through sync_2ff in pix_clk, and its acknowledge toggle back through sync_2ff in clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_regs*roi_held*"]
+reason = "committed ROI origin, held in clk from its request toggle until the acknowledge returns and taken in pix_clk when the synchronized request toggle changes"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -49,8 +49,9 @@ module periph_host_tb;
     logic [4:0]  range_y_last;
     logic [4:0]  range_t_first;
     logic [4:0]  range_t_last;
-    logic [11:0] roi_x;
-    logic [11:0] roi_y;
+    logic [11:0] roi_held_x;
+    logic [11:0] roi_held_y;
+    logic        roi_request;
     logic        stat_wr;
     logic [4:0]  stat_index;
     logic [17:0] stat_sum;
@@ -64,6 +65,16 @@ module periph_host_tb;
     logic        status_busy;
     logic        status_match;
     logic        status_error;
+
+    // Answer each origin request after a pixel clock domain's delay, unless held back
+    logic roi_answer = 1'b1;
+    logic roi_acknowledge = 1'b0;
+
+    always @(roi_request or roi_answer) begin
+        if (roi_answer) begin
+            roi_acknowledge <= #60 roi_request;
+        end
+    end
 
     int errors = 0;
     int checks = 0;
@@ -103,8 +114,10 @@ module periph_host_tb;
         .range_y_last     (range_y_last),
         .range_t_first    (range_t_first),
         .range_t_last     (range_t_last),
-        .roi_x            (roi_x),
-        .roi_y            (roi_y),
+        .roi_held_x       (roi_held_x),
+        .roi_held_y       (roi_held_y),
+        .roi_request      (roi_request),
+        .roi_acknowledge  (roi_acknowledge),
         .stat_wr          (stat_wr),
         .stat_index       (stat_index),
         .stat_sum         (stat_sum),
@@ -246,8 +259,29 @@ module periph_host_tb;
         spi_write(8'h08, '{8'h34, 8'h02, 8'h21, 8'h01});
         spi_read(8'h08, 4, data);
         check("ROI_X and ROI_Y bytes", {data[3], data[2], data[1], data[0]}, 'h0121_0234);
-        check("roi_x", roi_x, 'h234);
-        check("roi_y", roi_y, 'h121);
+        check("held origin before the commit", {roi_held_y, roi_held_x}, 0);
+        read_check("STATUS before the commit", 8'h04, 'h00);
+
+        $display("periph_host_tb: ROI origin commit");
+        spi_write(8'h03, '{8'h10});
+        check("held origin", {roi_held_y, roi_held_x}, 'h121_234);
+        check("origin requests", roi_request, 1);
+        read_check("STATUS.ROI_PENDING after the acknowledge", 8'h04, 'h00);
+        roi_answer = 1'b0;
+        spi_write(8'h08, '{8'h56});
+        spi_write(8'h03, '{8'h10});
+        read_check("STATUS.ROI_PENDING with no acknowledge", 8'h04, 'h80);
+        spi_write(8'h08, '{8'h78, 8'h03});
+        spi_write(8'h03, '{8'h10});
+        check("held origin while the first waits", {roi_held_y, roi_held_x}, 'h121_256);
+        read_check("STATUS.ROI_PENDING with two commits", 8'h04, 'h80);
+        roi_answer = 1'b1;
+        #500;
+        check("held origin after both", {roi_held_y, roi_held_x}, 'h121_378);
+        check("origin requests", roi_request, 1);
+        read_check("STATUS.ROI_PENDING cleared", 8'h04, 'h00);
+        spi_read(8'h08, 4, data);
+        check("ROI_X and ROI_Y read back staged", {data[3], data[2], data[1], data[0]}, 'h0121_0378);
         spi_write(8'h02, '{8'h03});
         check("auto_start, capture_en, prune_en", {auto_start, capture_en, prune_en}, 3'b110);
 
@@ -354,6 +388,7 @@ module periph_host_tb;
         #(4 * SCLK_HALF);
         read_check("CONTROL after reset", 8'h02, 'h04);
         read_check("ROI_X after reset", 8'h08, 'h00);
+        check("held origin after reset", {roi_held_y, roi_held_x}, 0);
         spi_write(8'h08, '{8'h66});
         read_check("ROI_X, first write after reset", 8'h08, 'h66);
 

@@ -80,7 +80,7 @@ run_test periph_bist_tb \
     "$rtl/sync_2ff.sv" "${sram_models[@]}"
 
 run_test periph_capture_tb \
-    "$rtl/pix_capture.sv" "$rtl/reset_sync.sv" "$rtl/sram_collar.sv" "$rtl/sram_512x64.sv" \
+    "$rtl/pix_capture.sv" "$rtl/reg_file.sv" "$rtl/reset_sync.sv" "$rtl/sram_collar.sv" "$rtl/sram_512x64.sv" \
     "$rtl/sync_2ff.sv" "${sram_models[@]}"
 
 run_test periph_chip_tb \
