@@ -15,3 +15,8 @@ set_timing_derate -late 1.05
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+
+# Hold data slews to the layout flow's target ahead of routing
+if {[info exists ::flow_slew_target]} {
+    set_max_transition $::flow_slew_target [current_design]
+}

@@ -60,6 +60,9 @@ proc sta_cells {names} {
 # because a scene defined between two read_sdc calls binds to the next mode
 # read.
 proc read_scenes {fast {spef ""}} {
+  if {$spef eq ""} {
+    set ::flow_slew_target $::data_slew_target
+  }
   if {$fast} {
     foreach lib $::fast_libs {
       read_liberty $lib

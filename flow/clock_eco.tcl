@@ -19,7 +19,7 @@ set eco_delay_limit 3
 
 set clock_tree_built 1
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {

@@ -15,9 +15,32 @@ proc read_slow_libs {} {
 
 # Read the constraints of each mode as a scene at the slow corner
 proc read_modes {modes} {
+  set ::flow_slew_target $::data_slew_target
   foreach mode $modes {
     read_sdc -mode $mode constraints/$mode.sdc
     define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+  }
+}
+
+# Estimate wires with the platform's layer values scaled to the slow
+# corner's extraction. On run b20's routed design the platform's values left
+# near-critical endpoints 0.13 to 0.15 ns better on the estimates than on the
+# extracted wires, and scaled by 1.11 0.19 ns worse.
+proc set_wire_estimates {} {
+  set file [open $::platform_dir/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  set scale $::wire_rc_scale
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)\s*$} $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+    } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)\s*$} $line -> via resistance]} {
+      set_layer_rc -via $via -resistance [expr {$resistance * $scale}]
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)\s*$} $line -> kind resistance capacitance]} {
+      set_wire_rc -$kind -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+    } elseif {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      error "set_wire_estimates: unparsed line in setRC.tcl: $line"
+    }
   }
 }
 

@@ -8,8 +8,9 @@ open_checkpoint 4_1_scan.odb
 # The tree builder finds its clocks only in constraints read without a mode,
 # so this stage times the functional mode alone, and hold repair takes every
 # mode
+set flow_slew_target $data_slew_target
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 
@@ -341,6 +342,7 @@ puts "Split [llength $crowded] clock nets over the fanout limit with $splits buf
 # Legalize the tree buffers, then time with propagated clocks
 detailed_placement
 set clock_tree_built 1
+set flow_slew_target $data_slew_target
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 set before [concat [timing_lines] [clock_lines]]

@@ -3,7 +3,7 @@
 source flow/common.tcl
 open_checkpoint 3_1_scan_tree.odb
 read_modes $timed_modes
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_dont_use $dont_use_cells
 
 estimate_parasitics -placement

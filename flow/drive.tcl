@@ -11,7 +11,7 @@ open_checkpoint $drive_in.odb
 set clock_tree_built 1
 source flow/extract_procs.tcl
 read_corner_scenes $drive_in 1 1
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -62,7 +62,7 @@ set eco_gate_radius 450.0
 set clock_tree_built 1
 source flow/extract_procs.tcl
 read_corner_scenes $eco_in 1 1
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {

@@ -8,8 +8,9 @@ open_checkpoint 4_4_spares.odb
 # This stage repairs setup in the functional mode, which alone lets the
 # resizer tell the clock nets from data. Routing repairs hold in every mode.
 set clock_tree_built 1
+set flow_slew_target $data_slew_target
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_dont_use $dont_use_cells
 
 # The SRAM abstract has no antenna values, so check_antennas cannot see the

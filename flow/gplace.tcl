@@ -3,7 +3,7 @@
 source flow/common.tcl
 open_checkpoint 2_3_pdn.odb
 read_modes $gplace_modes
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 

@@ -8,7 +8,7 @@ open_checkpoint 4_2_cts.odb
 # Time every mode at both corners with the built tree
 set clock_tree_built 1
 read_scenes 1
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 

@@ -3,7 +3,7 @@
 source flow/common.tcl
 open_checkpoint 3_1_gplace.odb
 read_modes $gplace_modes
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_dont_use $dont_use_cells
 
 # Buffer long wires and repair slew, capacitance and fanout in func alone.

@@ -9,7 +9,7 @@ if {![grt::have_routes]} {
   error "5_1_repair.odb has no global routes"
 }
 require_guides
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

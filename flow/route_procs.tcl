@@ -107,6 +107,13 @@ proc reroute_changes {start touched drc_report} {
   puts "Changed $changed cells, routing [dict size $touched] nets again"
   global_connect
   global_route -end_incremental
+
+  # Skip the router when nothing changed, since its pin access and first
+  # passes take about 20 minutes on the whole design even then
+  if {[dict size $touched] == 0} {
+    file delete $drc_report
+    return [list 0 0 0]
+  }
   set rounds [route_with_antennas $drc_report]
   return [list $changed [dict size $touched] $rounds]
 }

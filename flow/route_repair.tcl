@@ -15,7 +15,7 @@ set dead_buffer_nets [dict size [remove_dead_buffers]]
 # Time every mode at both corners on the global routes
 set clock_tree_built 1
 read_scenes 1
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {

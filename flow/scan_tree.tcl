@@ -3,7 +3,7 @@
 source flow/common.tcl
 open_checkpoint 3_1_resize.odb
 read_modes shift
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_dont_use $dont_use_cells
 
 # Buffer the scan enable and the clock gates' test enable. Every timed mode

@@ -32,14 +32,13 @@ set abc_load_ff 6.0
 # Scan
 set scan_enable_port scan_en
 
-# Floorplan
+# Floorplan. The outline is frozen: a core of 79 grid steps of 30.24 um
+# (2,388.96 um square), which the specification derives from the cell area
+# at RTL freeze grown by cell_area_growth and the target utilization.
 set site CoreSite
 set target_utilization 0.53
-# Cell area grows from the scan netlist to the routed design by the clock
-# trees, hold cells, antenna diodes and repair buffers: 1.20 times in run b07
-# (1,257,323 um2 at the floorplan, 1,511,003 um2 routed). The core is sized
-# for the grown area, so that the routed design holds the target.
 set cell_area_growth 1.20
+set core_grid_count 79
 set io_length 180.0
 set bondpad_size 70.0
 set sealring_offset 70.0
@@ -82,6 +81,16 @@ set top1_strap {width 6.0 pitch 75.6 offset 37.8}
 set top2_strap {width 6.0 pitch 75.6 offset 37.8}
 set metal5_strap {width 2.0 pitch 20.0 offset 8.0}
 set followpin_width 0.44
+
+# Wire estimates before routing, scaled as the slow corner's extraction
+# scales the nominal values
+set wire_rc_scale 1.11
+
+# Data slew target of the repairs before routing, at the slow corner. The
+# routed wires of long nets carry up to 1.4 times the capacitance of their
+# global routes, so a driver sized to the Liberty's 2.5 ns limit ends far
+# past it once routed (run b19: 3.5 ns into tmpl_rd_data, -3.26 ns of setup).
+set data_slew_target 0.8
 
 # Placement. Global placement and the repair of slew, capacitance and fanout
 # see func alone, because with all three modes loaded placement took twice as

@@ -4,7 +4,7 @@ source flow/common.tcl
 open_checkpoint 3_2_dplace.odb
 set mode $::env(MODE)
 read_sdc constraints/$mode.sdc
-source $platform_dir/setRC.tcl
+set_wire_estimates
 estimate_parasitics -placement
 
 # Write the worst paths for the RTL owners
