@@ -17,7 +17,7 @@ REPAIR_DB := $(BUILD)/5_1_repair.odb
 ROUTE_DB := $(BUILD)/5_2_route.odb
 ROUTE_SPEF := $(BUILD)/5_2_route.spef
 CLOCK_DB := $(BUILD)/5_3_clock.odb
-LAST_ECO := 5_7_eco
+LAST_ECO := 5_5_eco
 ECO_DB := $(BUILD)/$(LAST_ECO).odb
 TRIM_DB := $(BUILD)/5_7_trim.odb
 DRIVE_DB := $(BUILD)/5_8_drive.odb
@@ -129,19 +129,18 @@ $$(BUILD)/$(2).odb: $$(BUILD)/$(2).sha
 	$$(call run_stage,$(2),ECO_IN=$(1) ECO_OUT=$(2) $$(OPENROAD) flow/eco.tcl)
 endef
 
-# The ECO runs in four rounds, each on the last one's extracted wires. The
+# The ECO runs in two rounds, each on the last one's extracted wires. The
 # resizer gives a net that it creates no wire in its session (EST-0027), so
 # only the next round sees the load of a round's own buffers: in run b12 the
-# second round left two sg13g2_buf_1 over the load limit (416 fF), and in
-# run b13 the third left one (376 fF).
+# second round left two sg13g2_buf_1 over the load limit (416 fF). The clock
+# trim and the drive repair after them repair setup and hold once more each.
+# Runs b19 and b20 took four rounds (204 minutes) from a routed design
+# 3.26 ns short of setup, before the wire estimates took the extraction's
+# scale and the repairs before routing a data slew target.
 $(eval $(call eco_round,5_2_route,5_4_eco))
 $(eval $(call extract_stage,5_4_eco,5_4))
-$(eval $(call eco_round,5_4_eco,5_5_eco))
-$(eval $(call extract_stage,5_5_eco,5_5))
-$(eval $(call eco_round,5_5_eco,5_6_eco))
-$(eval $(call extract_stage,5_6_eco,5_6))
-$(eval $(call eco_round,5_6_eco,$(LAST_ECO)))
-$(eval $(call extract_stage,$(LAST_ECO),5_7))
+$(eval $(call eco_round,5_4_eco,$(LAST_ECO)))
+$(eval $(call extract_stage,$(LAST_ECO),5_5))
 
 # Trim clk to the range of its arrivals on the last round's extracted wires:
 # the plan in a session that times the functional mode alone at the slow

@@ -28,10 +28,11 @@ check() {
   fi
 }
 
-# Start the sign-off command beside the project's own checks. It records
-# its main figures in runs/signoff.csv, which is committed with the run.
+# Start the sign-off command beside the project's own checks, which take a
+# thread each. It records its main figures in runs/signoff.csv, which is
+# committed with the run.
 echo "signoff: signoff run started in the background $(date +%H:%M:%S)"
-signoff run signoff/fieldfare.toml -j 8 --record > "$log_dir/signoff.log" 2>&1 &
+signoff run signoff/fieldfare.toml -j 12 --record > "$log_dir/signoff.log" 2>&1 &
 signoff_pid=$!
 
 # Netlist simulations of the final netlist
