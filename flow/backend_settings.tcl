@@ -1,7 +1,9 @@
 # Fieldfare back-end settings
 
-# Eight threads for every back-end session
-set thread_count 8
+# Twelve threads for every back-end session, which leaves three cores for
+# the checks that run beside it. Detailed routing takes most of the run and
+# scales with them.
+set thread_count 12
 set_thread_count $thread_count
 
 # Fast corner views. The SRAM's fast Liberty has the same A_DOUT limit written

@@ -1,7 +1,7 @@
 # Fieldfare flow settings
 
 set design_top fieldfare_chip
-set thread_count 8
+set thread_count 12
 
 # Kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
