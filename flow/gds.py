@@ -2,6 +2,7 @@
 # Fieldfare stream-out
 
 import argparse
+import multiprocessing
 import os
 import re
 import subprocess
@@ -59,6 +60,10 @@ TOP_STRIP = {"width": 5.0, "length": 10.0, "space": 3.0}
 DUMMY_LAYERS = ("Metal2", "Metal3")
 DUMMY = {"width": 0.2, "lengths": (10.0, 2.0, 0.8), "space": 0.21, "drawn_space": 0.25, "fill_space": 0.45,
          "across": 0.48}
+
+# Fill jobs run side by side. Metal2 and Metal3 with their dummy metal took
+# 12 and 11 minutes of run b20's 29, the other layers 6 together.
+FILL_JOBS = (("Metal2",), ("Metal3",), ("Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Activ"))
 
 ACTIV = (1, 0)
 ACTIV_FILL = (1, 22, 3.4, 5.0)
@@ -251,52 +256,41 @@ def dummy_selftest():
     sys.exit(1 if failed else 0)
 
 
-def fill(layout, top):
-    """Fill the metals clear of their shapes, and Activ and GatPoly clear of every cell."""
-    um = 1 / layout.dbu
-    inner = db.Region(top.bbox()).sized(-round(SEALRING_CLEARANCE * um))
-    pads = macro_boxes(top, r"sg13g2_(IOPad|Corner|Filler)|bondpad")
-    bondpads = macro_boxes(top, r"bondpad")
-    srams = macro_boxes(top, r"RM_IHPSG13")
-    cells = placed_boxes(top)
-    standard = cells - pads - srams
-
-    for name, (number, datatype, (side, pitch), direction, clearance) in METAL_FILL.items():
-        started = time.time()
-        grow = round(clearance * um)
-        keep_out = (drawn_shapes(layout, top, number, 0) + drawn_shapes(layout, top, number, 2)).sized(grow)
-        keep_out += bondpads.sized(grow)
-        if name == "Metal1":
-            keep_out += standard.sized(grow)
-        if not name.startswith("TopMetal"):
-            keep_out += srams.sized(grow)
-        free = inner - keep_out
-
-        # Squares first, then strips in what they leave
-        strip = TOP_STRIP if name.startswith("TopMetal") else STRIP
-        across = strip["width"] + strip["space"]
-        along = strip["length"] + strip["space"]
-        if direction == "vertical":
-            strip_size, strip_steps = (strip["width"], strip["length"]), (across, along)
-        else:
-            strip_size, strip_steps = (strip["length"], strip["width"]), (along, across)
-        passes = [("square", (side, side), (pitch, pitch), pitch - side), ("strip", strip_size, strip_steps, strip["space"])]
-        if not name.startswith("TopMetal"):
-            patch_pitch = PATCH["side"] + PATCH["space"]
-            passes.append(("patch", (PATCH["side"], PATCH["side"]), (patch_pitch, patch_pitch), PATCH["space"]))
-        for kind, (width, height), (step_x, step_y), space in passes:
-            pattern = fill_cell(layout, f"fill_{name}_{kind}", number, datatype, width, height)
-            box = db.DBox(0, 0, width, height).to_itype(layout.dbu)
-            left = db.Region()
-            top.fill_region(free, pattern.cell_index(), box, db.Vector(round(step_x * um), 0), db.Vector(0, round(step_y * um)),
-                            None, left, db.Vector(round(space * um), round(space * um)), None, box)
-            free = left
-        step(f"{name} filled in {time.time() - started:.0f} s")
-        if name in DUMMY_LAYERS:
-            dummy_metal(layout, top, name, number, direction, inner, bondpads + srams)
-
-    # Activ squares in rows, with a GatPoly bar in the gap above each row
+def fill_metal(layout, top, name, inner, keep_outs):
+    """Fill one metal clear of its shapes, squares first, then strips and patches in what they leave."""
+    number, datatype, (side, pitch), direction, clearance = METAL_FILL[name]
     started = time.time()
+    um = 1 / layout.dbu
+    grow = round(clearance * um)
+    keep_out = (drawn_shapes(layout, top, number, 0) + drawn_shapes(layout, top, number, 2)).sized(grow)
+    for region in keep_outs:
+        keep_out += region.sized(grow)
+    free = inner - keep_out
+    strip = TOP_STRIP if name.startswith("TopMetal") else STRIP
+    across = strip["width"] + strip["space"]
+    along = strip["length"] + strip["space"]
+    if direction == "vertical":
+        strip_size, strip_steps = (strip["width"], strip["length"]), (across, along)
+    else:
+        strip_size, strip_steps = (strip["length"], strip["width"]), (along, across)
+    passes = [("square", (side, side), (pitch, pitch), pitch - side), ("strip", strip_size, strip_steps, strip["space"])]
+    if not name.startswith("TopMetal"):
+        patch_pitch = PATCH["side"] + PATCH["space"]
+        passes.append(("patch", (PATCH["side"], PATCH["side"]), (patch_pitch, patch_pitch), PATCH["space"]))
+    for kind, (width, height), (step_x, step_y), space in passes:
+        pattern = fill_cell(layout, f"fill_{name}_{kind}", number, datatype, width, height)
+        box = db.DBox(0, 0, width, height).to_itype(layout.dbu)
+        left = db.Region()
+        top.fill_region(free, pattern.cell_index(), box, db.Vector(round(step_x * um), 0), db.Vector(0, round(step_y * um)),
+                        None, left, db.Vector(round(space * um), round(space * um)), None, box)
+        free = left
+    step(f"{name} filled in {time.time() - started:.0f} s")
+
+
+def fill_activ(layout, top, inner, cells, pads):
+    """Activ squares in rows, with a GatPoly bar in the gap above each row, clear of every cell."""
+    started = time.time()
+    um = 1 / layout.dbu
     number, datatype, side, pitch = ACTIV_FILL
     free = inner - cells.sized(round(CELL_CLEARANCE * um)) - pads
     row_pitch = side + 2 * CELL_CLEARANCE + GATPOLY_FILL[3]
@@ -309,6 +303,85 @@ def fill(layout, top):
     top.fill_region(free, pattern.cell_index(), box, db.Vector(box.width(), 0), db.Vector(0, box.height()),
                     db.Point(0, 0), None, db.Vector(), None, box)
     step(f"Activ and GatPoly filled in {time.time() - started:.0f} s")
+
+
+def fill_job(layout, top, names, regions, output):
+    """Fill the named layers in a forked copy of the layout, and write the fill cells and their
+    placements to output under one wrapper cell."""
+    inner, pads, bondpads, srams, cells, standard = regions
+    before = {cell.cell_index() for cell in layout.each_cell()}
+    for name in names:
+        if name == "Activ":
+            fill_activ(layout, top, inner, cells, pads)
+            continue
+        keep_outs = [bondpads]
+        if name == "Metal1":
+            keep_outs.append(standard)
+        if not name.startswith("TopMetal"):
+            keep_outs.append(srams)
+        fill_metal(layout, top, name, inner, keep_outs)
+        if name in DUMMY_LAYERS:
+            number, _, _, direction, _ = METAL_FILL[name]
+            dummy_metal(layout, top, name, number, direction, inner, bondpads + srams)
+
+    # Copy the new pattern cells and their placements out
+    written = db.Layout()
+    written.dbu = layout.dbu
+    wrapper = written.create_cell(f"fill_job_{names[0]}")
+    copies = {}
+    for cell in layout.each_cell():
+        if cell.cell_index() not in before:
+            copy = written.create_cell(cell.name)
+            copy.copy_shapes(cell)
+            copies[cell.cell_index()] = copy.cell_index()
+    for instance in top.each_inst():
+        if instance.cell_index in copies:
+            placement = instance.cell_inst.dup()
+            placement.cell_index = copies[instance.cell_index]
+            wrapper.insert(placement)
+    written.write(output)
+
+
+def fill(layout, top, build):
+    """Fill the metals clear of their shapes, and Activ and GatPoly clear of every cell. Each layer's
+    fill reads only that layer's shapes and the cell outlines, so the layers are filled in forked
+    processes side by side and their placements copied into the top cell."""
+    um = 1 / layout.dbu
+    inner = db.Region(top.bbox()).sized(-round(SEALRING_CLEARANCE * um))
+    pads = macro_boxes(top, r"sg13g2_(IOPad|Corner|Filler)|bondpad")
+    bondpads = macro_boxes(top, r"bondpad")
+    srams = macro_boxes(top, r"RM_IHPSG13")
+    cells = placed_boxes(top)
+    standard = cells - pads - srams
+    regions = (inner, pads, bondpads, srams, cells, standard)
+
+    # Start the jobs, the dummy metal layers each on its own
+    context = multiprocessing.get_context("fork")
+    jobs = []
+    for names in FILL_JOBS:
+        output = os.path.join(build, "tmp", f"fill_{names[0]}.oas")
+        if os.path.exists(output):
+            os.remove(output)
+        process = context.Process(target=fill_job, args=(layout, top, names, regions, output))
+        process.start()
+        jobs.append((names, process, output))
+    failed = []
+    for names, process, output in jobs:
+        process.join()
+        if process.exitcode != 0 or not os.path.exists(output):
+            failed.append(f"{'/'.join(names)} (exit {process.exitcode})")
+    if failed:
+        sys.exit(f"fill jobs failed: {', '.join(failed)}")
+
+    # Copy each job's placements into the top cell
+    for names, process, output in jobs:
+        layout.read(output)
+        wrapper = layout.cell(f"fill_job_{names[0]}")
+        if wrapper is None:
+            sys.exit(f"{output} has no fill_job_{names[0]} cell")
+        top.copy_instances(wrapper)
+        wrapper.delete()
+        step(f"placed the fill of {', '.join(names)}")
 
 
 def densities(layout, top):
@@ -358,7 +431,7 @@ def main():
     add_sealring(layout, top, arguments.build)
     if not arguments.no_fill:
         step("filling")
-        fill(layout, top)
+        fill(layout, top, arguments.build)
     for name, density in densities(layout, top).items():
         step(f"density {name} about {100 * density:.1f}%")
     output = os.path.join(arguments.build, "6_final.gds")
