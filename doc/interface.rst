@@ -603,8 +603,9 @@ until the next request or ``rst_n``. After ``MBIST_START``, ``done`` reads 0
 until the new run has finished, so a stale pass is never shown. After a run both ROI buffers are empty
 and the templates are marked invalid.
 
-``jtag_tdo`` changes on the falling edge of ``jtag_tck``. Strobe it at
-least 45 ns before the next falling edge.
+``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is valid from
+45 ns before the next falling edge. Strobe it no earlier than that, which
+is 5 ns after the rising edge at 10 MHz.
 
 Resets
 ------

@@ -436,7 +436,7 @@ rows (3.78 um) both, that is 79 steps, 2,388.96 um square. The pad ring
 adds 70 um of seal-ring space, a 70 um bond pad, the 180 um pad and 40 um
 for the core ring on each side, 360 um, rounded up to 12 grid steps
 (362.88 um). The die is therefore 3,114.72 um square, 9,701,480 um2, with
-pads at about 170 um pitch. The floorplan places this outline whatever a
+bond pads at 150 um pitch. The floorplan places this outline whatever a
 later synthesis gives, and reports the utilization that it leaves.
 
 The plan's estimate was 32,000 instances, about 0.80 mm2, and a core of
