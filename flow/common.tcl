@@ -15,7 +15,6 @@ proc read_slow_libs {} {
 
 # Read the constraints of each mode as a scene at the slow corner
 proc read_modes {modes} {
-  set ::flow_slew_target $::data_slew_target
   foreach mode $modes {
     read_sdc -mode $mode constraints/$mode.sdc
     define_scene ${mode}_slow -mode $mode -liberty $::slow_libs

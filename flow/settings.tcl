@@ -86,10 +86,12 @@ set followpin_width 0.44
 # scales the nominal values
 set wire_rc_scale 1.11
 
-# Data slew target of the repairs before routing, at the slow corner. The
-# routed wires of long nets carry up to 1.4 times the capacitance of their
-# global routes, so a driver sized to the Liberty's 2.5 ns limit ends far
-# past it once routed (run b19: 3.5 ns into tmpl_rd_data, -3.26 ns of setup).
+# Data slew target of the repairs from the clock tree stage to routing, at
+# the slow corner. The routed wires of long nets carry up to 1.4 times the
+# capacitance of their global routes, so a driver sized to the Liberty's
+# 2.5 ns limit ends far past it once routed (run b19: 3.5 ns into
+# tmpl_rd_data, -3.26 ns of setup). Placement leaves it out: its repair took
+# 11 minutes with the target and 34 s without.
 set data_slew_target 0.8
 
 # Placement. Global placement and the repair of slew, capacitance and fanout
