@@ -24,9 +24,7 @@ DRIVE_DB := $(BUILD)/5_8_drive.odb
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_GDS := $(BUILD)/6_final.gds
 
-VIEWS := $(BUILD)/views/fieldfare_chip_slow.lib
-
-.PHONY: scan-stitch cts global-route route clock-eco eco trim final gds views routed-image check-backend check-backend-selftest signoff
+.PHONY: scan-stitch cts global-route route clock-eco eco trim final gds views routed-image floorplan-image check-backend check-backend-selftest signoff
 
 scan-stitch: $(STITCH_DB)
 cts: $(HOLD_DB)
@@ -37,7 +35,6 @@ eco: $(ECO_DB)
 trim: $(TRIM_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
-views: $(VIEWS) $(FINAL_GDS)
 
 # Run-time copy of the SRAM's fast Liberty, with the same A_DOUT limit fixed
 # as in the slow copy
@@ -177,26 +174,17 @@ $(BUILD)/gds.sha: $(FINAL_DB) FORCE
 $(FINAL_GDS): $(BUILD)/gds.sha
 	$(call run_stage,6_gds,$(PYTHON_EXE) flow/gds.py --build $(BUILD) --top $(DESIGN_TOP))
 
-# Hand-off views beside the GDS, the netlist and the SPEFs: a timing model
-# for each corner, each from a session of its own, the abstract and each
-# mode's flat constraints
-$(BUILD)/views.sha: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DB) flow/views.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
-
-$(VIEWS): $(BUILD)/views.sha
-	$(call run_stage,6_views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
-	$(call run_stage,6_views_typ,VIEW_CORNER=typ $(OPENROAD) flow/views.tcl)
-	$(call run_stage,6_views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call run_stage,6_views_func,VIEW_MODE=func $(OPENROAD) flow/views.tcl)
-	$(call run_stage,6_views_shift,VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
-	$(call run_stage,6_views_capture,VIEW_MODE=capture $(OPENROAD) flow/views.tcl)
-	$(call run_stage,6_views_bist,VIEW_MODE=bist $(OPENROAD) flow/views.tcl)
-	@ls $(BUILD)/views $(BUILD)/6_final.v $(BUILD)/6_final*.spef
+-include flow/views.mk
 
 # Picture of the routed design
 routed-image: $(FINAL_DB)
 	$(OPENROAD) flow/routed_image.tcl > $(LOGS)/routed_image.log 2>&1
 	@ls -l $(REPORTS)/routed.png
+
+# Picture of the floorplan, from the final database
+floorplan-image: $(FINAL_DB)
+	$(OPENROAD) flow/floorplan_image.tcl > $(LOGS)/floorplan_image.log 2>&1
+	@ls -l $(REPORTS)/floorplan.png
 
 # The project's own checks of the chains, the clock tree and the hold cells
 # on the final database, and each one's run on a broken copy

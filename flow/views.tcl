@@ -2,49 +2,103 @@
 
 source flow/common.tcl
 source flow/backend_settings.tcl
-source flow/backend_procs.tcl
 source flow/extract_procs.tcl
 
-# Write one mode's flat constraints, from a session that holds that mode
-# alone, since write_sdc writes the first mode read
-if {[info exists ::env(VIEW_MODE)]} {
-  set mode $::env(VIEW_MODE)
+# Four threads a session, since make writes the views side by side
+set_thread_count 4
+
+set view_dir $out_dir/views
+file mkdir $view_dir
+
+# Write the netlist with and without supply pins, as the sign-off writes the
+# netlist that it reads for gate-level work: without the cells that have no
+# signal pin, which are the fillers, decaps, corners and the 20 supply pads.
+# The views check holds both to the sign-off's own copies byte for byte.
+proc write_netlists {} {
+  read_db $::out_dir/6_final.odb
+  set physical {}
+  foreach master [lsort -unique [lmap inst [[block] getInsts] {$inst getMaster}]] {
+    set signals 0
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {!$signals} {
+      lappend physical [$master getName]
+    }
+  }
+  puts "Left out: [lsort $physical]"
+  write_verilog -remove_cells $physical $::view_dir/fieldfare_chip.v
+  write_verilog -include_pwr_gnd -remove_cells $physical $::view_dir/fieldfare_chip.pg.v
+  puts "Wrote $::view_dir/fieldfare_chip.v and fieldfare_chip.pg.v"
+}
+
+proc write_abstract {} {
+  read_db $::out_dir/6_final.odb
+  write_abstract_lef $::view_dir/fieldfare_chip.lef
+  puts "Wrote $::view_dir/fieldfare_chip.lef"
+}
+
+# Read one mode as the sign-off reads it at its slow corner: the committed
+# SDC sourced from the project's root after the tree is built, with every
+# real clock propagated. write_sdc then writes what the timer holds, in the
+# libraries' units (ns and pF). The sign-off writes its own copy in fF, which
+# a reader in library units would take as 1000 times the board load.
+proc write_mode_sdc {mode} {
   read_slow_libs
-  read_db $out_dir/6_final.odb
-  set clock_tree_built 1
-  read_sdc constraints/$mode.sdc
-  file mkdir $out_dir/views
-  write_sdc -no_timestamp $out_dir/views/fieldfare_chip_$mode.sdc
-  puts "Wrote $out_dir/views/fieldfare_chip_$mode.sdc"
-  exit
+  read_db $::out_dir/6_final.odb
+  foreach {name value} [list SIGNOFF_CORNER slow_1p08V_125C SIGNOFF_ROLE slow SIGNOFF_MODE $mode] {
+    set ::$name $value
+    set ::env($name) $value
+  }
+  set ::clock_tree_built 1
+  uplevel #0 [list source [file normalize constraints/$mode.sdc]]
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  write_sdc -no_timestamp -digits 6 $::view_dir/fieldfare_chip_$mode.sdc
+  puts "Wrote $::view_dir/fieldfare_chip_$mode.sdc"
 }
 
 # Load one corner only. With several corners in one session, a timing model
 # can take the slow corner's clock-to-output at the fast corner, which hides
 # hold misses on the board.
-set corner $::env(VIEW_CORNER)
-set libs [dict get [dict create slow $slow_libs fast $fast_libs typ $typ_libs] $corner]
-set spef [dict get [dict create slow 6_final.spef fast 6_final_fast.spef typ 6_final_typ.spef] $corner]
-foreach lib $libs {
-  read_liberty $lib
+proc write_model {corner} {
+  set libs [dict get [dict create slow $::slow_libs fast $::fast_libs typ $::typ_libs] $corner]
+  set spef [dict get [dict create slow 6_final.spef fast 6_final_fast.spef typ 6_final_typ.spef] $corner]
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  read_db $::out_dir/6_final.odb
+
+  # Read the functional mode at this corner
+  set ::clock_tree_built 1
+  read_sdc -mode func constraints/func.sdc
+  read_spef -name $corner $::out_dir/$spef
+  define_scene func_$corner -mode func -liberty $libs -spef $corner
+
+  write_timing_model -scene func_$corner -library_name fieldfare_chip_$corner \
+    -cell_name fieldfare_chip $::view_dir/fieldfare_chip_$corner.lib
+  puts "Wrote $::view_dir/fieldfare_chip_$corner.lib"
 }
-read_db $out_dir/6_final.odb
 
-# Read the functional mode at this corner
-set clock_tree_built 1
-read_sdc -mode func constraints/func.sdc
-read_spef -name $corner $out_dir/$spef
-define_scene func_$corner -mode func -liberty $libs -spef $corner
-
-# Write the chip's timing model
-set view_dir $out_dir/views
-file mkdir $view_dir
-write_timing_model -scene func_$corner -library_name fieldfare_chip_$corner \
-  -cell_name fieldfare_chip $view_dir/fieldfare_chip_$corner.lib
-puts "Wrote $view_dir/fieldfare_chip_$corner.lib"
-
-# Write the abstract once
-if {$corner eq "slow"} {
-  write_abstract_lef $view_dir/fieldfare_chip.lef
-  puts "Wrote $view_dir/fieldfare_chip.lef"
+switch -- $::env(VIEW) {
+  netlist {
+    write_netlists
+  }
+  abstract {
+    write_abstract
+  }
+  sdc {
+    write_mode_sdc $::env(VIEW_MODE)
+  }
+  model {
+    write_model $::env(VIEW_CORNER)
+  }
+  default {
+    error "unknown view $::env(VIEW)"
+  }
 }

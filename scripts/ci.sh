@@ -36,9 +36,23 @@ function_pid=$!
 step model python3 model/test_ncc_model.py
 step fill-selftest python3 flow/gds.py --selftest-dummy
 step cases make cases-check
-step flow make -j 1 ci-flow
-step early signoff run signoff/fieldfare.toml --early build/fieldfare/3_2_dplace.odb -j 4 \
-  --out build/ci/signoff-early
+step flow make -j 1 place
+
+# Run the early sign-off beside the landing checks, both on the placed design
+echo "ci: early started in the background $(date +%H:%M:%S)"
+signoff run signoff/fieldfare.toml --early build/fieldfare/3_2_dplace.odb -j 4 \
+  --out build/ci/signoff-early > "$log_dir/early.log" 2>&1 &
+early_pid=$!
+step checks make -j 4 ci-checks check-floorplan check-floorplan-selftest
+if wait "$early_pid"; then
+  passed=$((passed + 1))
+  echo "ci: early passed $(date +%H:%M:%S)"
+else
+  failed=$((failed + 1))
+  failures+=(early)
+  echo "ci: early FAILED, last lines of $log_dir/early.log:"
+  tail -n 40 "$log_dir/early.log"
+fi
 
 # Collect the background run
 if wait "$function_pid" && tail -n 1 "$log_dir/signoff-function.log" | grep -q "SIGNOFF PARTIAL"; then

@@ -68,6 +68,11 @@ else
   grep -E "FAIL|OPEN|pending" "$log_dir/signoff.log" | tail -n 60
 fi
 
+# Hand-off views against the files that the sign-off read, so only once it
+# has finished
+check views python3 scripts/check_views.py --build $build
+check views-selftest python3 scripts/check_views.py --build $build --selftest
+
 echo "signoff: failed: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
