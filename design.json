@@ -88,10 +88,10 @@
       "+test=reset +case=c5_both +preload=c5_both",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_tmpl3 +fault_addr=123 +fault_bit=7 +fault_stuck=1 +sram_fault2=u_roi0 +fault_addr2=400 +fault_bit2=63 +fault_stuck2=0",
-      "+test=tap",
-      "+test=spi10",
+      "+test=spi10,tap",
       "+test=refine +case=c5_round@16,r3_rect:4,r3_rect:10,r3_rect:14 +preload=c5_round@16,r3_rect",
-      "+test=pruned +case=pruned_near +preload=pruned_near"
+      "+test=pruned +case=pruned_near +preload=pruned_near",
+      "+test=roi_commit +case=saturate +preload=saturate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,7 +6,8 @@ through it: ordinary searches, limits, errors and mode changes, and the
 timing, area and power budgets. Each fault below was shown with a failing
 case. The plan and the specification were changed for every fault except
 R9, where the reason for keeping the limits is given. A second round over
-the specification added the cases S1 to S6.
+the specification added the cases S1 to S6, and a later review of the
+landed design and its runs the cases L1 to L5.
 
 The last column names the check that covers each row. Bench runs are
 selected with ``+test=NAME`` and take their cases from ``tests/cases`` (a
@@ -242,3 +243,90 @@ Second round
        shift simulation of the final netlist through every chain
        (``scripts/netlist_sim.py --check scan``), both under
        ``make signoff``
+
+Later review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - With the camera running, the host moves the ROI from x = 248
+       (0x0F8) to x = 256 (0x100) by writing 0x08 and then 0x09. For the
+       time between the two bytes (about 800 ns at 10 MHz) ``ROI_X`` reads
+       0x000 in ``pix_clk``, since each bit crosses through its own
+       synchronizer, and a frame that starts then is captured at x = 0 and
+       searched as a valid frame. The rule to change the origin between
+       frames cannot be followed, because the host does not see frame
+       starts.
+     - High
+     - ``ROI_X`` and ``ROI_Y`` are staged, and ``COMMAND.ROI_COMMIT``
+       copies both to the committed origin in one write. The committed
+       origin is held in ``clk`` and passes to ``pix_clk`` behind a
+       synchronized request toggle, with an acknowledge back, and each
+       frame takes it at its start. ``STATUS.ROI_PENDING`` shows a commit
+       in flight. The interface description gives which frame uses which
+       origin.
+     - ``+test=roi_commit`` (commits around frame starts, the two-byte
+       move of the failing case), the unit bench of the capture path, and
+       the sign-off's crossing check of the new qualified crossing
+   * - L2
+     - A rebuild from an empty build folder took about 7.2 hours to the
+       GDS (runs b19 and b20: four post-route ECO rounds of 204 minutes,
+       the clock trim of 34) and the sign-off 88 minutes more, longer
+       than a working session. Routed long nets carried up to 1.7 times
+       their global-route capacitance (run b07), data slews up to 2.15 ns
+       reached registers because nothing before routing held them (run
+       b09), and extracted setup fell to -3.26 ns from -0.41 ns on the
+       global routes (run b19).
+     - High
+     - Wire estimates before routing take the platform's layer values
+       scaled by the slow corner's extraction factor of 1.11, the repairs
+       before routing hold data slews to 0.8 ns at the slow corner, and
+       the clock tree is built and balanced on those estimates. A post-route
+       stage that changes nothing skips the router.
+     - The clean run's record, which gives each stage's minutes
+   * - L3
+     - The sign-off's ``clock_skew_ns`` read 1.021 ns on run b20 against
+       the project's 0.537 ns over every clk sink, and the difference was
+       not explained.
+     - Medium
+     - The 1.021 ns spans clk at the slow corner from the rising-edge
+       arrival at ``u_core.u_capture.word_wr_data[47]`` (2.363 ns) to the
+       falling-edge arrival at the lockup latch ``scan_lockup_7``
+       (``GATE_N``, 3.384 ns), which is a negative-level latch. The clock
+       input pad passes a falling edge about 0.65 ns later than a rising
+       one at the slow corner (0.47 ns and 1.12 ns past the half period
+       at its core pin), and the tree adds the same delay to both edges.
+       The figure therefore includes the pad's duty-cycle distortion. The
+       project's check times every clk sink on the rising edge, the
+       lockup latches included (2.48 to 2.70 ns), so no sink is left out,
+       and the tree meets the skew target on each edge.
+     - The project's clock check under ``make signoff``, and the run
+       record of the clean run
+   * - L4
+     - ``spi_miso`` is an ``sg13g2_IOPadOut16mA`` driven at all times,
+       and goes low about three core cycles after ``spi_cs_n`` rises, so
+       it fights another slave on a shared bus.
+     - Medium
+     - The interface description states that ``spi_miso`` is always
+       driven and low within 5 ``clk`` cycles of ``spi_cs_n`` rising, and
+       that the SPI bus cannot be shared.
+     - Every bench run (``spi_miso`` low while ``spi_cs_n`` is high), and
+       ``+test=roi_commit`` (the bound after a read that ends on a 1)
+   * - L5
+     - The README's instance row put 83,895 placed cells and 93,270
+       routed cells against the specification's estimate of 32,000
+       instances after scan insertion, which counts neither.
+     - Low
+     - The README gives the instances after scan insertion from the clean
+       run beside the placed and routed counts, and the specification
+       keeps its account of why the count is above the estimate.
+     - The sign-off's size check (cells, buffers and ties aside) and the
+       clean run's record

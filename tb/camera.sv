@@ -36,6 +36,11 @@ interface camera (
   int frames_sent = 0;
   bit in_frame = 1'b0;
 
+  // Rise time of pix_fval and content place of every frame
+  realtime rise_time[$];
+  int rise_roi_x[$];
+  int rise_roi_y[$];
+
   initial begin
     fval = 1'b0;
     lval = 1'b0;
@@ -72,6 +77,9 @@ interface camera (
       clock_on = 1'b1;
       tick(start);
       fval = 1'b1;
+      rise_time.push_back($realtime);
+      rise_roi_x.push_back(roi_x);
+      rise_roi_y.push_back(roi_y);
       tick(lead);
       for (int y = 0; y < lines; y++) begin
         line = y;
@@ -105,6 +113,16 @@ interface camera (
     requests++;
     wait (served == requests);
   endtask
+
+  // Queue frames that follow each other with no gap, and return at once
+  function automatic void stream(input int count);
+    requests += count;
+  endfunction
+
+  // pix_clk cycles from one rise of pix_fval to the next, for a whole frame of the present shape
+  function automatic int frame_cycles();
+    return start + lead + lines * (width + hblank) + vblank;
+  endfunction
 
   // Restore the default frame shape
   task automatic default_shape();

@@ -7,6 +7,7 @@ module fieldfare_tb;
   import fieldfare_tb_pkg::*;
 
   // Clocks
+  localparam realtime PIX_PERIOD = 20.0;
   realtime clk_period = 8.333;
   logic clk = 1'b0;
   logic pix_clk = 1'b0;
@@ -28,8 +29,8 @@ module fieldfare_tb;
   // simulator resets a flop only on an edge, and a random start may already hold the pix_clk reset low.
   always begin
     wait ((pix_clk_run && cam.clock_on) || pix_clk_reset);
-    #10.0 pix_clk = 1'b1;
-    #10.0 pix_clk = 1'b0;
+    #(PIX_PERIOD / 2) pix_clk = 1'b1;
+    #(PIX_PERIOD / 2) pix_clk = 1'b0;
   end
 
   always begin
@@ -91,6 +92,7 @@ module fieldfare_tb;
 
   // Bookkeeping
   string test_name = "";
+  string run_name = "";
   int errors = 0;
   int scan_errors = 0;
   longint cycle = 0;
@@ -150,10 +152,10 @@ module fieldfare_tb;
     end
     total = errors + spi.errors + jtag.errors + scan_errors;
     if (total == 0) begin
-      $display("[%0t] %s: %0d clk cycles", $time, test_name, cycle);
+      $display("[%0t] %s: %0d clk cycles", $time, run_name, cycle);
       $display("BENCH PASS");
     end else begin
-      $display("[%0t] %s: %0d errors", $time, test_name, total);
+      $display("[%0t] %s: %0d errors", $time, run_name, total);
       $display("BENCH FAIL");
     end
     $finish;
@@ -449,6 +451,7 @@ module fieldfare_tb;
 
   task automatic set_roi_origin(input int x, input int y);
     spi.write_bytes(REG_ROI_X, '{8'(x), 8'(x >> 8), 8'(y), 8'(y >> 8)});
+    command(COMMAND_ROI_COMMIT);
     cam.roi_x = x;
     cam.roi_y = y;
   endtask
@@ -993,14 +996,16 @@ module fieldfare_tb;
     expect_buffers(BUFFER_EMPTY, BUFFER_EMPTY, "CAPTURE_EN cleared");
     expect_counters(8, 3, 4, "CAPTURE_EN cleared");
 
-    note("a whole frame after the discarded ones, with ROI_X written during it");
+    note("a whole frame after the discarded ones, with another origin committed during it");
     fork
       cam.send_frame();
     join_none
     wait (cam.line == cam.roi_y + 5);
     spi.write_bytes(REG_ROI_X, '{8'h07, 8'h00});
+    command(COMMAND_ROI_COMMIT);
     wait (!cam.in_frame);
     spi.write_bytes(REG_ROI_X, '{8'(cam.roi_x), 8'h00});
+    command(COMMAND_ROI_COMMIT);
     rises = monitor.ready_rises;
     command(COMMAND_START);
     wait_ready(rises, search_timeout(1), "search 6");
@@ -1790,9 +1795,15 @@ module fieldfare_tb;
     command(COMMAND_TMPL_INVALID);
     expect_reg(REG_STATUS, 8'h00, "STATUS after TMPL_INVALID");
 
-    note("a start with a frame but no valid templates");
+    note("ROI_COMMIT reads as 0, and ROI_PENDING holds while pix_clk is stopped");
     cam.compact_shape();
     set_roi_origin(cam.roi_x, cam.roi_y);
+    expect_reg(REG_COMMAND, 8'h00, "COMMAND after ROI_COMMIT");
+    expect_reg(REG_STATUS, STATUS_ROI_PENDING, "STATUS after ROI_COMMIT with pix_clk stopped");
+    cycles(200);
+    expect_reg(REG_STATUS, STATUS_ROI_PENDING, "STATUS 200 cycles after ROI_COMMIT with pix_clk stopped");
+
+    note("a start with a frame but no valid templates, the frame clearing ROI_PENDING");
     write_reg(REG_CONTROL, CONTROL_CAPTURE_EN);
     cam.send_frame();
     expect_reg(REG_STATUS, STATUS_FRAME_WAITING, "STATUS with a frame waiting");
@@ -1808,18 +1819,399 @@ module fieldfare_tb;
     errors += differs("MATCH_LEVEL high byte", value, 8'h12);
   endtask
 
-  // Reset, then run the test named by +test=
+  // ROI origin commits while the camera runs
+  typedef struct {
+    realtime written;
+    int x;
+    int y;
+  } origin_commit_t;
+
+  origin_commit_t origin_commits[$];
+  int staged_x = 0;
+  int staged_y = 0;
+
+  // Time spi_cs_n and spi_miso at the end of each transfer
+  realtime deselect_time = 0.0;
+  logic miso_at_deselect = 1'b0;
+  realtime miso_fall_time = 0.0;
+
+  always @(posedge spi.cs_n) begin
+    deselect_time = $realtime;
+    miso_at_deselect = spi.miso;
+  end
+
+  always @(negedge spi.miso) begin
+    miso_fall_time = $realtime;
+  end
+
+  // Equal times, to within the rounding of delays
+  function automatic bit near(input realtime time_a, input realtime time_b);
+    return time_a - time_b < 0.01 && time_b - time_a < 0.01;
+  endfunction
+
+  // A frame start after one write had taken effect and before the next was sampled
+  function automatic bit between(input realtime rise, input realtime first_written, input realtime next_written);
+    return first_written + 4 * clk_period < rise && rise < next_written;
+  endfunction
+
+  task automatic stage_origin(input int x, input int y);
+    spi.write_bytes(REG_ROI_X, '{8'(x), 8'(x >> 8), 8'(y), 8'(y >> 8)});
+    staged_x = x;
+    staged_y = y;
+  endtask
+
+  // Write one byte of ROI_X and return when its last bit was sampled
+  task automatic stage_x_byte(input int index, input logic [7:0] value, output realtime written);
+    write_reg(REG_ROI_X + 8'(index), value);
+    written = spi.rise_time[23];
+    staged_x = (index == 0) ? ((staged_x & 32'hF00) | value) : ((staged_x & 32'hFF) | (int'(value[3:0]) << 8));
+  endtask
+
+  // The commit counts from the rising spi_sclk edge of the last bit of its COMMAND byte
+  task automatic commit_origin();
+    origin_commit_t entry;
+    command(COMMAND_ROI_COMMIT);
+    entry.written = spi.rise_time[23];
+    entry.x = staged_x;
+    entry.y = staged_y;
+    origin_commits.push_back(entry);
+  endtask
+
+  // Start the COMMAND write so that its last bit is sampled at the given time, 48 half periods after
+  // spi_cs_n falls
+  task automatic commit_origin_at(input realtime written, input string what);
+    realtime start;
+    start = written - 48 * spi.half_period;
+    if (start < $realtime) begin
+      fail($sformatf("the host was %0.1f ns late for the commit %s", $realtime - start, what));
+    end else begin
+      #(start - $realtime);
+    end
+    commit_origin();
+    note($sformatf("committed (%0d, %0d) %s, %0.1f ns from the planned time", staged_x, staged_y, what,
+                   origin_commits[$].written - written));
+  endtask
+
+  // The frame takes the last commit written at least 6 pix_clk cycles before its pix_fval rise, or any
+  // later one written before the rise. A write takes effect up to 4 clk cycles after its spi_sclk edge,
+  // through the synchronizer.
+  function automatic void allowed_origins(input realtime rise, output int xs[$], output int ys[$]);
+    realtime settle;
+    int last;
+    settle = 4 * clk_period + 6 * PIX_PERIOD;
+    last = -1;
+    foreach (origin_commits[i]) begin
+      if (rise - origin_commits[i].written >= settle) begin
+        last = i;
+      end
+    end
+    xs = {};
+    ys = {};
+    xs.push_back(last < 0 ? 0 : origin_commits[last].x);
+    ys.push_back(last < 0 ? 0 : origin_commits[last].y);
+    for (int i = last + 1; i < origin_commits.size(); i++) begin
+      if (origin_commits[i].written < rise) begin
+        xs.push_back(origin_commits[i].x);
+        ys.push_back(origin_commits[i].y);
+      end
+    end
+  endfunction
+
+  // ROI_PENDING clears within the read that follows a commit, 60 pix_clk cycles later
+  task automatic expect_origin_taken(input string what);
+    logic [7:0] status;
+    read_reg(REG_STATUS, status);
+    errors += unmet((status & STATUS_ROI_PENDING) == 0,
+                    $sformatf("STATUS 0x%02h keeps ROI_PENDING after %s with pix_clk running", status, what));
+  endtask
+
+  // Exact copy of a template inside the case's content
+  int copy_x;
+  int copy_y;
+  int copy_template;
+
+  // Stream start and shape change, set by the test for its forked processes
+  realtime stream_start;
+  int wide_after;
+  int ready_seen;
+
+  // The search finds the copy at its place in the camera image less the origin, and only an origin
+  // that the frame may use puts it at the position found
+  task automatic check_origin_frame(input int frame, input int camera_index, input realtime deadline);
+    result_t result;
+    int xs[$];
+    int ys[$];
+    int place_x;
+    int place_y;
+    int used;
+    string allowed;
+    string found;
+    while (monitor.ready_rises == ready_seen && $realtime < deadline) begin
+      @(posedge clk);
+    end
+    if (monitor.ready_rises == ready_seen) begin
+      fail($sformatf("no result for frame %0d", frame));
+      return;
+    end
+    ready_seen = monitor.ready_rises;
+    read_result(result);
+    allowed_origins(cam.rise_time[camera_index], xs, ys);
+    place_x = cam.rise_roi_x[camera_index] + copy_x;
+    place_y = cam.rise_roi_y[camera_index] + copy_y;
+    used = -1;
+    allowed = "";
+    foreach (xs[i]) begin
+      allowed = {allowed, i > 0 ? " or " : "", $sformatf("(%0d, %0d)", xs[i], ys[i])};
+      if (result.score == 65535 && result.tmpl == copy_template && result.x == place_x - xs[i]
+          && result.y == place_y - ys[i]) begin
+        used = i;
+      end
+    end
+    if (result.score == 65535 && result.tmpl == copy_template) begin
+      found = $sformatf("(%0d, %0d)", place_x - result.x, place_y - result.y);
+    end else begin
+      found = "none, no exact match";
+    end
+    if (used >= 0) begin
+      note($sformatf("frame %0d used origin %s, allowed %s", frame, found, allowed));
+    end else begin
+      fail($sformatf("frame %0d used origin %s, allowed %s; result %s", frame, found, allowed,
+                     result_text(result)));
+    end
+    errors += differs($sformatf("frame %0d RES_FRAME", frame), result.frame, frame);
+    errors += differs($sformatf("frame %0d RES_COUNT", frame), result.count, frame);
+  endtask
+
+  task automatic test_roi_commit();
+    logic [7:0] data[$];
+    logic [7:0] status;
+    int origins_x[6] = '{8, 13, 6, 4, 10, 2};
+    int origins_y[6] = '{1, 2, 1, 1, 2, 1};
+    int compact_cycles;
+    int wide_cycles;
+    int first;
+    int sent;
+    realtime rise[8];
+    realtime low_written;
+    realtime high_written;
+
+    // A result comes about 50 us after its frame ends
+    realtime result_wait = 80000.0;
+
+    take_cases(1);
+    load_case(case_names[0]);
+    if (case_expect[3] != 16'hFFFF) begin
+      abort($sformatf("case %s holds no exact copy of a template", case_names[0]));
+    end
+    copy_x = case_expect[0];
+    copy_y = case_expect[1];
+    copy_template = case_expect[2];
+    load_case_templates(copy_template, copy_template);
+    commit_range(0, 15, 0, 1, copy_template, copy_template);
+
+    note("spi_miso falls within 4 clk cycles of spi_cs_n after a read ending on a one");
+    set_match_level(16'h8001);
+    for (int phase = 0; phase < 4; phase++) begin
+      @(posedge clk);
+      #(clk_period * phase / 4.0);
+      spi.read_bytes(REG_MATCH_LEVEL, 1, data);
+      cycles(2);
+      errors += differs("MATCH_LEVEL low byte", data[0], 8'h01);
+      errors += unmet(miso_at_deselect === 1'b1, "spi_miso was low when spi_cs_n rose, so its fall was not timed");
+      errors += unmet(miso_fall_time > deselect_time && miso_fall_time - deselect_time <= 4 * clk_period + 0.001,
+                      $sformatf("spi_miso fell %0.3f ns after spi_cs_n rose", miso_fall_time - deselect_time));
+      note($sformatf("spi_miso fell %0.3f ns after spi_cs_n", miso_fall_time - deselect_time));
+    end
+
+    // Frames of 80 x 66 pixels, and 320 x 65 for origins at column 248 and 256. The copy sits at
+    // (16, 2) and then (262, 2), so that every origin puts it inside the search rectangle of 16 columns
+    // and 2 rows, each at another position.
+    cam.compact_shape();
+    cam.start = 16;
+    cam.width = 80;
+    cam.lines = 66;
+    cam.roi_x = 16 - copy_x;
+    cam.roi_y = 2 - copy_y;
+    compact_cycles = cam.frame_cycles();
+    wide_cycles = cam.start + cam.lead + 65 * (320 + cam.hblank) + cam.vblank;
+    write_reg(REG_CONTROL, CONTROL_AUTO_START | CONTROL_CAPTURE_EN);
+
+    note("commits with pix_clk stopped stay pending, the second one is kept, and a later staged origin waits");
+    stage_origin(origins_x[0], origins_y[0]);
+    commit_origin();
+    read_reg(REG_STATUS, status);
+    errors += unmet((status & STATUS_ROI_PENDING) != 0,
+                    $sformatf("STATUS 0x%02h has no ROI_PENDING after a commit with pix_clk stopped", status));
+    cycles(500);
+    stage_origin(origins_x[1], origins_y[1]);
+    commit_origin();
+    read_reg(REG_STATUS, status);
+    errors += unmet((status & STATUS_ROI_PENDING) != 0,
+                    $sformatf("STATUS 0x%02h has no ROI_PENDING after a second commit", status));
+    stage_origin(origins_x[2], origins_y[2]);
+
+    // Frame 1 starts between the ROI_X and ROI_Y bytes of the next origin. Its pix_clk starts 16
+    // cycles ahead, enough for the two commits to pass one after the other.
+    note("seven frames with no gap, frame 1 starting inside the burst that stages the next origin");
+    first = cam.rise_time.size();
+    sent = cam.frames_sent;
+    ready_seen = monitor.ready_rises;
+    rise[1] = $realtime + 72 * spi.half_period + 100.0;
+    for (int frame = 2; frame <= 6; frame++) begin
+      rise[frame] = rise[frame - 1] + compact_cycles * PIX_PERIOD;
+    end
+    rise[7] = rise[6] + wide_cycles * PIX_PERIOD;
+    stream_start = rise[1] - cam.start * PIX_PERIOD;
+    fork
+      begin
+        #(stream_start - $realtime);
+        cam.stream(7);
+      end
+    join_none
+    #(rise[1] - 72 * spi.half_period - $realtime);
+    stage_origin(origins_x[3], origins_y[3]);
+    if (cam.rise_time.size() <= first || !near(cam.rise_time[first], rise[1])) begin
+      abort("frame 1 did not start at the planned time");
+    end
+    errors += unmet(between(rise[1], spi.rise_time[31], spi.rise_time[39]),
+                    "frame 1 did not start between the ROI_X and ROI_Y bytes");
+    expect_origin_taken("the first frame start");
+
+    note("a commit 8 pix_clk cycles before frame 2");
+    commit_origin_at(rise[2] - 8 * PIX_PERIOD, "8 cycles before frame 2");
+    expect_origin_taken("a commit");
+    check_origin_frame(1, first, rise[2] + result_wait);
+
+    note("a commit 3 pix_clk cycles before frame 3");
+    stage_origin(origins_x[4], origins_y[4]);
+    commit_origin_at(rise[3] - 3 * PIX_PERIOD, "3 cycles before frame 3");
+    expect_origin_taken("a commit");
+    check_origin_frame(2, first + 1, rise[3] + result_wait);
+
+    note("a commit with its last spi_sclk edge at the pix_fval rise of frame 4");
+    stage_origin(origins_x[5], origins_y[5]);
+    commit_origin_at(rise[4], "at the start of frame 4");
+    expect_origin_taken("a commit");
+    check_origin_frame(3, first + 2, rise[4] + result_wait);
+
+    note("column 248 committed 3 pix_clk cycles after frame 5 starts");
+    stage_origin(248, 1);
+    wide_after = sent + 5;
+    fork
+      begin
+        wait (cam.frames_sent == wide_after);
+        cam.width = 320;
+        cam.lines = 65;
+        cam.roi_x = 262 - copy_x;
+        cam.roi_y = 2 - copy_y;
+      end
+    join_none
+    commit_origin_at(rise[5] + 3 * PIX_PERIOD, "3 cycles after frame 5 starts");
+    expect_origin_taken("a commit");
+    check_origin_frame(4, first + 3, rise[5] + result_wait);
+
+    // The frame that starts between the two bytes must not take the staged 0x000
+    note("ROI_X from 248 to 256 by its low byte before frame 6 and its high byte after, then a commit");
+    stage_x_byte(0, 8'h00, low_written);
+    #(rise[6] + 1000.0 - $realtime);
+    stage_x_byte(1, 8'h01, high_written);
+    errors += unmet(between(cam.rise_time[first + 5], low_written, high_written),
+                    "frame 6 did not start between the two bytes of ROI_X");
+    commit_origin();
+    expect_origin_taken("a commit");
+    check_origin_frame(5, first + 4, rise[6] + result_wait);
+
+    // Back to 248 by the low byte first, so that frame 7 starts with 0x1F8 staged
+    note("ROI_X from 256 to 248 by its low byte before frame 7 and its high byte after, then a commit");
+    stage_x_byte(0, 8'hF8, low_written);
+    #(rise[7] + 1000.0 - $realtime);
+    stage_x_byte(1, 8'h00, high_written);
+    errors += unmet(between(cam.rise_time[first + 6], low_written, high_written),
+                    "frame 7 did not start between the two bytes of ROI_X");
+    commit_origin();
+    expect_origin_taken("a commit");
+    check_origin_frame(6, first + 5, rise[7] + result_wait);
+    check_origin_frame(7, first + 6, rise[7] + wide_cycles * PIX_PERIOD + result_wait);
+
+    note("every frame captured and searched, and the last origin taken");
+    wait (cam.served == cam.requests);
+    for (int frame = 1; frame <= 7; frame++) begin
+      errors += unmet(near(cam.rise_time[first + frame - 1], rise[frame]),
+                      $sformatf("frame %0d started at %0t, planned %0t", frame, cam.rise_time[first + frame - 1],
+                                rise[frame]));
+    end
+    expect_counters(7, 0, 0, "seven frames");
+    expect_error(8'h00, "seven frames");
+    read_reg(REG_STATUS, status);
+    errors += unmet((status & STATUS_ROI_PENDING) == 0,
+                    $sformatf("STATUS 0x%02h keeps ROI_PENDING after the stream", status));
+    spi.read_bytes(REG_ROI_X, 4, data);
+    errors += differs("ROI_X", {data[1], data[0]}, 248);
+    errors += differs("ROI_Y", {data[3], data[2]}, 1);
+  endtask
+
+  // Reset, then run the tests named by +test=, one after the other
+  typedef enum int {
+    TEST_NONE,
+    TEST_WORKLOAD,
+    TEST_PRUNED,
+    TEST_REFINE,
+    TEST_BUFFERS,
+    TEST_RESULTS,
+    TEST_BIST,
+    TEST_BIST_FAULT,
+    TEST_RESET,
+    TEST_TAP,
+    TEST_SPI10,
+    TEST_ROI_COMMIT
+  } test_t;
+
+  function automatic test_t test_of(input string name);
+    if (name == "workload") return TEST_WORKLOAD;
+    if (name == "pruned") return TEST_PRUNED;
+    if (name == "refine") return TEST_REFINE;
+    if (name == "buffers") return TEST_BUFFERS;
+    if (name == "results") return TEST_RESULTS;
+    if (name == "bist") return TEST_BIST;
+    if (name == "bist_fault") return TEST_BIST_FAULT;
+    if (name == "reset") return TEST_RESET;
+    if (name == "tap") return TEST_TAP;
+    if (name == "spi10") return TEST_SPI10;
+    if (name == "roi_commit") return TEST_ROI_COMMIT;
+    return TEST_NONE;
+  endfunction
+
+  string tests[$];
+  test_t current = TEST_NONE;
+  int finished = 0;
   bit started = 1'b0;
+
+  function automatic bit listed(input test_t test);
+    foreach (tests[i]) begin
+      if (test_of(tests[i]) == test) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   initial begin
     $timeformat(-6, 3, " us", 0);
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
     end
-    if (!(test_name inside {"workload", "pruned", "refine", "buffers", "results", "bist", "bist_fault", "reset",
-                            "tap", "spi10"})) begin
-      abort($sformatf("unknown test %s", test_name));
+    split_list(run_name, tests);
+    foreach (tests[i]) begin
+      if (test_of(tests[i]) == TEST_NONE) begin
+        abort($sformatf("unknown test %s", tests[i]));
+      end
+      for (int k = 0; k < i; k++) begin
+        if (tests[k] == tests[i]) begin
+          abort($sformatf("test %s named twice", tests[i]));
+        end
+      end
     end
+    test_name = tests[0];
     spi.half_period = 4 * clk_period + 0.1;
 
     // Assert both resets before the first clock edge, so that no register is used before it is reset
@@ -1829,91 +2221,137 @@ module fieldfare_tb;
     #(250.0);
     jtag.trst_n = 1'b1;
     pix_clk_reset = 1'b0;
-    tck_run = test_name inside {"bist", "bist_fault", "reset", "tap"};
+    tck_run = 1'b0;
+    foreach (tests[i]) begin
+      tck_run |= tests[i] inside {"bist", "bist_fault", "reset", "tap"};
+    end
     reset_chip();
     note("reset released");
     take_preload();
     started = 1'b1;
   end
 
-  // Each test runs in its own process
+  // A later test of a list starts after both resets, as the first one does
+  task automatic restart();
+    spi.half_period = 4 * clk_period + 0.1;
+    cam.default_shape();
+    if (tck_run) begin
+      jtag.pulse_trst();
+    end
+    reset_chip();
+    note("reset released");
+  endtask
+
   initial begin
     wait (started);
-    if (test_name == "workload") begin
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        test_name = tests[i];
+        restart();
+      end
+      current = test_of(tests[i]);
+      wait (finished == i + 1);
+    end
+    done = 1'b1;
+  end
+
+  // Each test runs in its own process, started when the list comes to it
+  initial begin
+    wait (started);
+    if (listed(TEST_WORKLOAD)) begin
+      wait (current == TEST_WORKLOAD);
       test_workload();
-      done = 1'b1;
+      finished++;
     end
   end
 
   initial begin
     wait (started);
-    if (test_name == "pruned") begin
+    if (listed(TEST_PRUNED)) begin
+      wait (current == TEST_PRUNED);
       test_pruned();
-      done = 1'b1;
+      finished++;
     end
   end
 
   initial begin
     wait (started);
-    if (test_name == "refine") begin
+    if (listed(TEST_REFINE)) begin
+      wait (current == TEST_REFINE);
       test_refine();
-      done = 1'b1;
+      finished++;
     end
   end
 
   initial begin
     wait (started);
-    if (test_name == "buffers") begin
+    if (listed(TEST_BUFFERS)) begin
+      wait (current == TEST_BUFFERS);
       test_buffers();
-      done = 1'b1;
+      finished++;
     end
   end
 
   initial begin
     wait (started);
-    if (test_name == "results") begin
+    if (listed(TEST_RESULTS)) begin
+      wait (current == TEST_RESULTS);
       test_results();
-      done = 1'b1;
+      finished++;
     end
   end
 
   initial begin
     wait (started);
-    if (test_name == "bist") begin
+    if (listed(TEST_BIST)) begin
+      wait (current == TEST_BIST);
       test_bist();
-      done = 1'b1;
+      finished++;
     end
   end
 
   initial begin
     wait (started);
-    if (test_name == "bist_fault") begin
+    if (listed(TEST_BIST_FAULT)) begin
+      wait (current == TEST_BIST_FAULT);
       test_bist_fault();
-      done = 1'b1;
+      finished++;
     end
   end
 
   initial begin
     wait (started);
-    if (test_name == "reset") begin
+    if (listed(TEST_RESET)) begin
+      wait (current == TEST_RESET);
       test_reset();
-      done = 1'b1;
+      finished++;
     end
   end
 
   initial begin
     wait (started);
-    if (test_name == "tap") begin
+    if (listed(TEST_TAP)) begin
+      wait (current == TEST_TAP);
       test_tap();
-      done = 1'b1;
+      finished++;
     end
   end
 
   initial begin
     wait (started);
-    if (test_name == "spi10") begin
+    if (listed(TEST_SPI10)) begin
+      wait (current == TEST_SPI10);
       test_spi10();
-      done = 1'b1;
+      finished++;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (listed(TEST_ROI_COMMIT)) begin
+      wait (current == TEST_ROI_COMMIT);
+      test_roi_commit();
+      finished++;
     end
   end
 

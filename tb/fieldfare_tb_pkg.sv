@@ -46,6 +46,7 @@ package fieldfare_tb_pkg;
   localparam logic [7:0] COMMAND_TMPL_VALID = 8'h02;
   localparam logic [7:0] COMMAND_TMPL_INVALID = 8'h04;
   localparam logic [7:0] COMMAND_RANGE_COMMIT = 8'h08;
+  localparam logic [7:0] COMMAND_ROI_COMMIT = 8'h10;
 
   localparam logic [7:0] STATUS_BUSY = 8'h01;
   localparam logic [7:0] STATUS_RESULT_NEW = 8'h02;
@@ -54,6 +55,7 @@ package fieldfare_tb_pkg;
   localparam logic [7:0] STATUS_FRAME_WAITING = 8'h10;
   localparam logic [7:0] STATUS_CAPTURING = 8'h20;
   localparam logic [7:0] STATUS_RESULT_ANY = 8'h40;
+  localparam logic [7:0] STATUS_ROI_PENDING = 8'h80;
 
   localparam logic [7:0] ERROR_NO_FRAME = 8'h01;
   localparam logic [7:0] ERROR_NO_TEMPLATES = 8'h02;

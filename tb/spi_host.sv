@@ -24,6 +24,9 @@ interface spi_host (
   int bit_count;
   int errors;
 
+  // Time of each rising edge of spi_sclk since spi_cs_n fell, for runs that time a write
+  realtime rise_time[64];
+
   // The tasks below queue bus operations for one process, so that the bit loop is compiled once and
   // not inlined at every call
   operation_t operations[$];
@@ -85,6 +88,9 @@ interface spi_host (
               #(half_period);
               sample[i] = miso;
               sclk = 1'b1;
+              if (bit_count < 64) begin
+                rise_time[bit_count] = $realtime;
+              end
               bit_count++;
               #(half_period);
               sclk = 1'b0;
