@@ -19,8 +19,7 @@ ROUTE_SPEF := $(BUILD)/5_2_route.spef
 CLOCK_DB := $(BUILD)/5_3_clock.odb
 LAST_ECO := 5_5_eco
 ECO_DB := $(BUILD)/$(LAST_ECO).odb
-TRIM_DB := $(BUILD)/5_7_trim.odb
-DRIVE_DB := $(BUILD)/5_8_drive.odb
+TRIM_DB := $(BUILD)/5_3_trim.odb
 FINAL_DB := $(BUILD)/6_final.odb
 FINAL_GDS := $(BUILD)/6_final.gds
 
@@ -117,6 +116,22 @@ $(BUILD)/5_3_clock.sha: $(ROUTE_DB) $(ROUTE_SPEF) FORCE
 $(CLOCK_DB): $(BUILD)/5_3_clock.sha
 	$(call run_stage,5_3_clock,$(OPENROAD) flow/clock_eco.tcl)
 
+# Trim clk to the range of its arrivals on the routed design's extracted
+# wires: the plan in a session that times the functional mode alone at the
+# slow corner, as the project's clock check does, then the edits with setup
+# and hold repair in a session of every mode and corner. The ECO rounds
+# after it see the trim's new nets with their wires, which its own session
+# cannot (EST-0027).
+TRIM_TCL := flow/clock_trim_plan.tcl flow/clock_trim.tcl flow/clock_trim_settings.tcl
+$(BUILD)/5_3_trim.sha: $(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) $(TRIM_TCL) flow/route_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+
+$(TRIM_DB): $(BUILD)/5_3_trim.sha
+	$(call run_stage,5_3_trim_plan,TRIM_IN=5_2_route $(OPENROAD) flow/clock_trim_plan.tcl)
+	$(call run_stage,5_3_trim,TRIM_IN=5_2_route TRIM_OUT=5_3_trim $(OPENROAD) flow/clock_trim.tcl)
+
+$(eval $(call extract_stage,5_3_trim,5_3))
+
 # Repair slew, capacitance, setup and hold on a checkpoint's extracted wires
 define eco_round
 $$(BUILD)/$(2).sha: $$(BUILD)/$(1).odb $$(BUILD)/$(1).spef $$(SRAM_FAST_LIB) $$(SRAM_TYP_LIB) FORCE
@@ -126,45 +141,24 @@ $$(BUILD)/$(2).odb: $$(BUILD)/$(2).sha
 	$$(call run_stage,$(2),ECO_IN=$(1) ECO_OUT=$(2) $$(OPENROAD) flow/eco.tcl)
 endef
 
-# The ECO runs in two rounds, each on the last one's extracted wires. The
-# resizer gives a net that it creates no wire in its session (EST-0027), so
-# only the next round sees the load of a round's own buffers: in run b12 the
-# second round left two sg13g2_buf_1 over the load limit (416 fF). The clock
-# trim and the drive repair after them repair setup and hold once more each.
-# Runs b19 and b20 took four rounds (204 minutes) from a routed design
-# 3.26 ns short of setup, before the wire estimates took the extraction's
-# scale and the repairs before routing a data slew target.
-$(eval $(call eco_round,5_2_route,5_4_eco))
+# The ECO runs in two rounds after the trim, each on the last one's
+# extracted wires. The resizer gives a net that it creates no wire in its
+# session (EST-0027), so only the next round sees the load of a round's own
+# buffers: in run b12 the second round left two sg13g2_buf_1 over the load
+# limit (416 fF). Runs b19 and b20 took four rounds (204 minutes) from a
+# routed design 3.26 ns short of setup, before the wire estimates took the
+# extraction's scale and the repairs before routing a data slew target,
+# then the trim and a drive repair of the trim's own buffers.
+$(eval $(call eco_round,5_3_trim,5_4_eco))
 $(eval $(call extract_stage,5_4_eco,5_4))
 $(eval $(call eco_round,5_4_eco,$(LAST_ECO)))
 $(eval $(call extract_stage,$(LAST_ECO),5_5))
 
-# Trim clk to the range of its arrivals on the last round's extracted wires:
-# the plan in a session that times the functional mode alone at the slow
-# corner, as the project's clock check does, then the edits with setup and
-# hold repair in a session of every mode and corner
-TRIM_TCL := flow/clock_trim_plan.tcl flow/clock_trim.tcl flow/clock_trim_settings.tcl
-$(BUILD)/5_7_trim.sha: $(ECO_DB) $(BUILD)/$(LAST_ECO).spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
-	$(call stamp,$(ECO_DB) $(BUILD)/$(LAST_ECO).spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) $(TRIM_TCL) flow/route_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
-
-$(TRIM_DB): $(BUILD)/5_7_trim.sha
-	$(call run_stage,5_7_trim_plan,TRIM_IN=$(LAST_ECO) $(OPENROAD) flow/clock_trim_plan.tcl)
-	$(call run_stage,5_7_trim,TRIM_IN=$(LAST_ECO) TRIM_OUT=5_7_trim $(OPENROAD) flow/clock_trim.tcl)
-
-$(eval $(call extract_stage,5_7_trim,5_7_trim))
-
-# Buffer the drivers that the trim left over their slew or load limit
-$(BUILD)/5_8_drive.sha: $(TRIM_DB) $(BUILD)/5_7_trim.spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
-	$(call stamp,$(TRIM_DB) $(BUILD)/5_7_trim.spef $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/drive.tcl flow/route_procs.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
-
-$(DRIVE_DB): $(BUILD)/5_8_drive.sha
-	$(call run_stage,5_8_drive,DRIVE_IN=5_7_trim $(OPENROAD) flow/drive.tcl)
-
-$(BUILD)/6_final.sha: $(DRIVE_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
-	$(call stamp,$(DRIVE_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
+$(BUILD)/6_final.sha: $(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
+	$(call stamp,$(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))
 
 $(FINAL_DB): $(BUILD)/6_final.sha
-	$(call run_stage,6_final,FINISH_IN=5_8_drive $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,6_final,FINISH_IN=$(LAST_ECO) $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,6_report,$(OPENROAD) flow/final_report.tcl)
 
 # Stream out with the seal ring and metal fill

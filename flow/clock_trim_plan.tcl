@@ -1,17 +1,18 @@
-# Fieldfare clock trim, first step: measure clk on the last ECO round's
+# Fieldfare clock trim, first step: measure clk on the routed design's
 # extracted wires and write the plan of delay buffers to remove and to add
 #
-# The ECO rounds trim each group of clk towards the median of the registers
-# that hang on the tree without a gate, in a session that holds every mode
-# and corner. In run b19 that median read 2.655 ns where the project's clock
-# check, timing the functional mode alone at the slow corner, read 2.389 ns
-# for the median of all registers, and the rounds' delay buffers took two
-# template collar leaves to 2.788 ns, the latest sinks of clk, while the
-# earliest stayed at 2.148 ns: 0.640 ns of skew against 0.6 ns. This step
-# times clk the way the project's clock check does, and aims at the range of
-# the arrivals instead of their median: it takes out delay buffers that put
-# a leaf past the latest leaf without any, and delays each leaf whose
-# earliest sink comes more than the target ahead of the latest.
+# The ECO rounds of runs b19 and b20 trimmed each group of clk towards the
+# median of the registers that hang on the tree without a gate, in a session
+# that held every mode and corner. In run b19 that median read 2.655 ns
+# where the project's clock check, timing the functional mode alone at the
+# slow corner, read 2.389 ns for the median of all registers, and the
+# rounds' delay buffers took two template collar leaves to 2.788 ns, the
+# latest sinks of clk, while the earliest stayed at 2.148 ns: 0.640 ns of
+# skew against 0.6 ns. This step times clk the way the project's clock
+# check does, and aims at the range of the arrivals instead of their
+# median: it takes out delay buffers that put a leaf past the latest leaf
+# without any, and delays each leaf whose earliest sink comes more than the
+# target ahead of the latest.
 
 source flow/common.tcl
 source flow/backend_settings.tcl

@@ -2,8 +2,8 @@
 
 # Skew that the trim aims at over the registers, under the specification's
 # 0.6 ns, and the part of the SRAM clock pins' planned lead that it keeps
-# on top. The stages after the trim move clk by a few picoseconds: in run
-# b19 the skew went from 0.646 to 0.639 and 0.640 ns over two ECO rounds.
+# on top. The ECO rounds after the trim move clk by a few picoseconds: in
+# run b19 the skew went from 0.646 to 0.639 and 0.640 ns over two rounds.
 set trim_skew_target 0.50
 set trim_sram_lead 0.05
 
@@ -16,8 +16,8 @@ set trim_step_high 0.16
 # A group may end this far past the top before a removal is tried
 set trim_tolerance 0.02
 
-# Names of the delay buffers that the tree stage and the ECO rounds insert,
-# which the trim may take out again
+# Names of the delay buffers that the tree stage inserts, which the trim may
+# take out again
 set trim_delay_names {^(clock_delay_|eco_.*_clock_delay_|trim_.*_delay_)}
 
 # Clock pin slew at the slow corner above which a net of pix_clk or

@@ -129,8 +129,11 @@ puts "Moved $gates_moved clock gates"
 # both only add delay; the next round measures again. In run b15 the
 # regions moved by 0.11 to 0.70 ns from placement estimates to global
 # routes, and in run b12 the skew grew by 0.18 ns from global routes to the
-# extracted wires, so the tree stage's balance does not carry through.
-set eco_clock_trim 1
+# extracted wires, so the tree stage's balance does not carry through. The
+# clock trim stage ahead of the rounds now does this on the routed design,
+# aiming at the range of the arrivals where this step aims at their median
+# (run b20), so the step is off.
+set eco_clock_trim 0
 set region_delays 0
 set group_delays 0
 if {$eco_clock_trim} {
