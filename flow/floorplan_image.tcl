@@ -1,7 +1,10 @@
 # Fieldfare floorplan picture
 
 source flow/common.tcl
-open_checkpoint 6_final.odb
+
+# The final database, or the checkpoint that IMAGE_DB names
+set image_db [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "6_final"}]
+open_checkpoint $image_db.odb
 
 # Show the SRAM strips, the cells of the centre band and the pad ring, with
 # every net and the filler hidden

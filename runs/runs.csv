@@ -53,3 +53,7 @@ b20_clock_trim,58c5a3a,clock trim (extracted; read by the drive repair; clk skew
 b20_clock_trim,58c5a3a,drive repair,,,,,0,1507982,93270
 b20_clock_trim,58c5a3a,final report (extracted),0.031,0.000,0.050,,0,1707813,116760
 b20_clock_trim,58c5a3a,sign-off (SIGNOFF FAIL on a stale pending row),0.027,,0.043,,0,1507982,93270
+b21_rebuild,6950f86,detailed placement,-0.031,-0.031,,,,1366376,84307
+b21_rebuild,6950f86,repair on global routes (estimates at 1.11),-0.027,-0.130,-0.002,0,,1544802,94509
+b21_rebuild,6950f86,detailed route (extracted; read by the trim),0.357,0.000,-0.197,,0,1544905,94528
+b21_rebuild,a031236,clock trim (clk skew 0.596 ns),,,,,0,1559404,95509

@@ -12,19 +12,35 @@ A host loads templates and reads results over SPI. The core runs at 120 MHz
 with ten 512 x 64 SRAMs inside a 64-pad ring, with eight scan chains, a
 JTAG TAP and a March C- memory self-test.
 
-![Routed layout](runs/routed.png)
+![Floorplan](runs/floorplan.png)
 
-The picture shows run b20's routed database after the drive repair
-(`IMAGE_DB=5_8_drive`, `flow/routed_image.tcl`), with the power grid
-hidden, before decap and filler cells: the template SRAM strips at the top and bottom, the ROI strip
-above the centre band, the logic between them and the pad ring.
+The picture shows run b21's latest routed checkpoint (`make floorplan-image`
+with `IMAGE_DB`, `flow/floorplan_image.tcl`) with every net hidden: the
+template SRAM strips `u_tmpl0` to `u_tmpl3` at the top and `u_tmpl4` to
+`u_tmpl7` at the bottom, the ROI strip `u_roi0`/`u_roi1` above the centre
+band of logic (coloured by placement density), the core ring and the pad
+ring with its 64 pads. `runs/routed.png` shows run b20's routed signal
+wiring.
 
 ## Status
 
-The chip is not signed off: the whole sign-off of run b20 left only the
-routing check's top-layer item open, a tool row, and failed on one stale
-pending row (see below). These runs stand behind the figures below:
+The chip is not signed off. The last whole sign-off is still run b20's
+(commit 58c5a3a), which left only the routing check's top-layer item open,
+a tool row, and failed on one stale pending row (see below). Run b21 then
+rebuilt the chip from an empty build folder with the RTL change of the
+design review's case L1 and a post-route flow built to fit, with its
+sign-off, in one working session; it reached the stage given in the table
+of runs before the session ended, and no sign-off ran on it. The figures
+below are b20's unless a row names b21. These runs stand behind them:
 
+- b21: commit 6950f86 from an empty build folder, 12 threads, then
+  a031236 from the clock trim on (the stamps of every earlier stage
+  matched). Wire estimates at the slow corner's extraction scale and a
+  0.8 ns data slew target before routing took the routed design's
+  extracted setup from -3.260 ns (b19) to +0.357 ns in every mode, before
+  any ECO; detailed routing took 36 minutes. The clock trim, now on the
+  routed design ahead of two ECO rounds, left clk skew at 0.596 ns
+  (`runs/b21_rebuild.rst`).
 - b20: run b19's build folder, continued with the flow of commit 58c5a3a:
   the third and fourth ECO rounds (their inputs unchanged since cad51fe),
   the new clock trim stage, the drive repair, finishing and the
@@ -69,17 +85,19 @@ pending row (see below). These runs stand behind the figures below:
   second ECO round, skew 0.640 ns, setup -0.12 ns in func and -0.58 ns in
   capture mode (pix_clk), hold +0.11 ns (one-mode sessions, slow corner).
   Run b20 continued this build folder (`runs/b19_routed.rst`).
-- bench, coverage and mutants: `signoff run --only lock,design,bench,coverage,mutants`
-  on commit e93c4db, the frozen RTL; every whole sign-off since passed
-  bench, coverage and mutants again.
+- bench, coverage and mutants: `signoff run --only lock,design,bench`
+  and `--only coverage,mutants` on the RTL and bench of commit 9f0923f
+  (the RTL of 78a77dc, with the ROI commit, and the bench with its
+  `roi_commit` run), before it landed. Every whole sign-off up to b20
+  passed bench, coverage and mutants on the earlier RTL, e93c4db.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Mean cycles per unpruned pass | at most 1,056 | 1,030 | bench `+test=workload`, e93c4db |
-| Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass, 31 s | e93c4db |
-| Line and branch coverage | 90% | 99.7% and 99.0% | e93c4db |
-| Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | e93c4db |
-| Instances after scan insertion | about 32,000 | 83,895 cells placed (b09); 93,270 routed without fill and decap, 116,760 with decap | b09, b20 |
+| Mean cycles per unpruned pass | at most 1,056 | 1,030 | bench `+test=workload`, 9f0923f |
+| Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass, 22.6 s | 9f0923f |
+| Line and branch coverage | 90% | 99.67% and 99.05% | 9f0923f |
+| Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | 9f0923f |
+| Instances after scan insertion | about 32,000 | 72,046 standard cells after scan replacement, to which chain stitching adds 6 lockup latches and 8 scan-out gates (b21); 84,307 placed (b21); 93,270 routed without fill and decap, 116,760 with decap (b20). The sign-off's size check counts 71,898 cells, buffers and ties aside (b20) | b21, b20 |
 | Lane count | 12 to 20 | 16 | specification, section Floorplan |
 | Setup, slow corner, extracted | no negative slack | +0.027 ns in the sign-off (func, capture, bist); +0.031 ns in the flow's final report. b16: +0.011 ns | b20 |
 | Hold, every mode and corner | no negative slack | +0.043 ns at worst in the sign-off (fast corner); +0.050 ns in the flow's final report | b20 |
@@ -88,7 +106,7 @@ pending row (see below). These runs stand behind the figures below:
 | Clock-pin slew | at most 150 ps, typical corner | 0 of 10,720 pins over, 118.8 ps at worst (sign-off); b16: 18 over | b20 |
 | Hold cells | under 8% of cell area | 1.00% (910 cells, project check) | b20 |
 | Core utilization | 53% | 48.4% floorplan, 52.72% routed (cells and SRAMs over core) | b09, b20 |
-| Core and die | derived | 2,388.96 um and 3,114.72 um square | b09 |
+| Core and die | frozen outline, die area at most 9,701,500 um2 | 2,388.96 um and 3,114.72 um square, 9,701,480 um2 (derived in the specification, section Floorplan) | b21 |
 | Scan chains | 8, within 2% | 1,322 to 1,323 flops (0.08%), 6 lockup latches, shift simulated on the final netlist | b20 |
 | Global-route overflow, router markers | none | 0 and 0 (routing, every ECO round, the trim, drive repair and finishing); the sign-off's routing check: 0 opens, 0 shorts, 0 rule violations | b19, b20 |
 | DRC | no marker | none (591 KLayout rules with density, with dummy metal) | b20 |
@@ -106,30 +124,52 @@ Closed:
 - The top-level bench, with every run passing, line and branch coverage
   over 99%, and 26 of 30 mutants caught. The four survivors change
   nothing that the pins can show, as `tb/README.rst` explains.
-- The flow from synthesis to a routed, filled and sealed GDS, with a timing
-  ECO in four rounds on the extracted wires, a clock trim stage and a
-  drive repair stage (with a last setup and hold repair) after them, the hand-off views (`make views`), and `make signoff`, which
-  rebuilds the chip and runs the sign-off command with the project's own
-  checks. The back end extracts one SPEF for each corner, scaled from the
+- The flow from synthesis to a routed, filled and sealed GDS and
+  `make signoff`, which rebuilds the chip, builds the hand-off views and
+  runs the sign-off command with the project's own checks. Wire estimates
+  before routing take the platform's values times the slow corner's
+  extraction factor, 1.11, and the repairs from the clock tree stage to
+  routing hold data slews to 0.8 ns; the clock trim runs on the routed
+  design's extracted wires and two timing ECO rounds follow it (run b21;
+  runs up to b20 had four ECO rounds, the trim and a drive repair after
+  them). The back end extracts one SPEF for each corner, scaled from the
   platform's nominal rules by 1.11 (slow), 0.89 (fast) and 1.0 (typical),
   resistance and capacitance alike; the sign-off scales capacitance alone,
   by 1.12 and 0.88. In run b20 the flow's final setup figure lay
   0.004 ns above the sign-off's (b16: 0.017 ns).
+- The hand-off views (`make views`) with their manifest, and
+  `scripts/check_views.py`, which `make signoff` runs to hold the views to
+  the files that the sign-off read. It was built and checked on a copy of
+  run b20's final database (19 of 19 items), and its selftest failed on a
+  broken copy as it must; it has not yet run under `make signoff`.
+- The pin list (`doc/pins.rst`) and the chain files (`doc/chains/`),
+  generated from the final database by `scripts/pin_list.py` and
+  `scripts/chain_files.py`, the production test description
+  (`doc/test.rst`) and the integration notes (`doc/integration.rst`),
+  with run b20's figures until a later run's database replaces them.
+- The later review's cases L1 to L5 (`doc/design_review.rst`): the ROI
+  origin committed whole (RTL, unit bench and the bench's `roi_commit`
+  run), the wire estimates and slew target above, what the sign-off's
+  skew figure spans, `spi_miso`'s drive and bound, and the instance row.
 - Setup and hold in every mode at the slow, typical and fast corners, slew
   and load limits, LVS, DRC with the density rules, the power grid, static
   drop, equivalence and the comparison of the final netlist with the RTL
   pass the sign-off in run b20, as they did in b16.
 - The clk tree: the regional tree, balanced on global routes, then the
-  clock trim stage (`flow/clock_trim_plan.tcl`, `flow/clock_trim.tcl`)
-  after the ECO rounds, which times clk as the project's clock check does
-  and aims at the range of its arrivals. Run b20: insertion 2.735 ns, skew
-  0.537 ns over every sink, no clock pin over 150 ps at the typical
-  corner, and the sign-off's clocks check has nothing left to fail.
+  clock trim stage (`flow/clock_trim_plan.tcl`, `flow/clock_trim.tcl`),
+  which times clk as the project's clock check does and aims at the range
+  of its arrivals. Run b20 (trim after the ECO rounds): insertion
+  2.735 ns, skew 0.537 ns over every sink, no clock pin over 150 ps at the
+  typical corner, and the sign-off's clocks check has nothing left to
+  fail. The sign-off's own `clock_skew_ns` (1.021 ns in b20) compares the
+  lockup latches' falling edge with the registers' rising edge and so
+  holds the clock pad's 0.65 ns of duty-cycle distortion
+  (`runs/b21_rebuild.rst`).
 - Synthesis keeps the register names of the RTL's arrays, so that the
   sign-off's comparison of the final netlist with the RTL pairs every
   register.
-- The rerouting steps of detailed routing, the ECO rounds and the drive
-  repair are one set of procedures (`flow/route_procs.tcl`), and the
+- The rerouting steps of detailed routing, the trim and the ECO rounds
+  are one set of procedures (`flow/route_procs.tcl`), and the
   clock tree procedures of the tree, hold and ECO stages another
   (`flow/clock_procs.tcl`).
 - Detailed routing of the regional clock tree (run b19, 0 router markers):
@@ -140,22 +180,36 @@ Closed:
   box of its net's bond pad and I/O cell, and passes on every final
   database since b09.
 
-RTL freeze. The RTL is frozen at commit e93c4db. It holds two changes made
+RTL freeze. The RTL was frozen at commit e93c4db, with two changes made
 after run b05: the one-hot template read select that the setup report
 called for, and assertions held off during reset, which fired from a
-random start. A later RTL change needs a reason from a report, a review or
-a failing test.
+random start. Commit 78a77dc changed it once more, for the design review's
+case L1: the ROI origin is staged and committed whole to `pix_clk`. A
+later RTL change needs a reason from a report, a review or a failing
+test.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where the sign-off or a
+project check measures it:
 
-- No whole sign-off has yet run with the pending list as it now stands:
-  b20's whole run failed its clocks check on the stale clocks row alone,
-  and only `signoff run --only clocks` ran after the row was removed.
+- No whole sign-off has run on the current RTL and flow. Run b21, from an
+  empty build folder, stopped at the stage in `runs/runs.csv` when the
+  session ended, and no run has yet shown the rebuild with its sign-off
+  within six hours: b21's stages to the end of the clock trim took 2 hours
+  43 minutes, and b20's finishing, stream-out (now 16.5 minutes) and
+  sign-off about 1 hour 50 minutes more, around two ECO rounds whose
+  length b21 gives in its record if they finished.
+- clk skew after b21's trim read 0.596 ns against the 0.6 ns limit
+  (project check on the trim's own extraction). The centre region's
+  leaves came out of routing about 0.5 ns under the template collars', and
+  the trim, which only adds delay in steps of one buffer, ended 0.096 ns
+  over its own 0.50 ns target.
 - The sign-off's routing check counts the 44 signal nets' shapes at their
   bond pads on TopMetal1 and TopMetal2 as wires above Metal5; signoff
   1.6d did so again in every whole run since b09, b20's included. This stands in
   `signoff/pending` as a tool row, and `scripts/check_layers.py` stands in
   for it.
+- Release 1.0 has not been made: it needs the whole sign-off above and
+  `signoff run --release` on its commit.
 - The instance count is nearly three times the requirements' estimate of
   32,000. The specification's Floorplan section explains why LANES stays
   at 16.
@@ -176,8 +230,9 @@ the IHP SG13G2 kit at `$PDK_ROOT` with the OpenROAD platform files at
 | `make ci` | The test command: model self-test, the dummy metal check's selftest, case check, bench and mutants, the flow through placement with its checks, and `signoff run --early` on the placed database. Prints `N passed, N failed`. |
 | `make bench` | The top-level bench through `signoff run --only lock,design,bench`. |
 | `make place` | Synthesis, scan replacement, floorplan, power grid and placement, with timing reports in `build/fieldfare/reports`. |
-| `make route`, `make gds` | The back end: chain stitching, clock trees, hold repair, spare cells, global and detailed routing, the timing ECO in four rounds on the extracted wires, the clock trim (`make trim`), the drive repair, decap and fill cells, metal fill with dummy metal, the seal ring and the GDS. `make clock-eco` runs the earlier clock balancing ECO as a trial. |
-| `make views` | The hand-off views beside the GDS, the final netlist and SPEFs in `build/fieldfare`: a timing model for each corner, the abstract LEF and each mode's flat SDC, in `build/fieldfare/views`. |
+| `make route`, `make gds` | The back end: chain stitching, clock trees, hold repair, spare cells, global and detailed routing, the clock trim on the routed design's extracted wires (`make trim`), the timing ECO in two rounds on the extracted wires, decap and fill cells, metal fill with dummy metal, the seal ring and the GDS. `make clock-eco` runs the earlier clock balancing ECO as a trial. |
+| `make views` | The hand-off views in `build/fieldfare/views`: the GDS, the final netlist with and without supply pins, a SPEF and a timing model for each corner, each mode's constraints, the abstract LEF and a manifest with each view's checksum, the commit and the database. |
+| `make floorplan-image`, `make routed-image` | Pictures of the final database in `build/fieldfare/reports`. |
 | `make signoff` | Rebuilds the chip to GDS, then runs `signoff run signoff/fieldfare.toml` and the project's checks (`scripts/signoff.sh`), each with its run on a bad input. |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets. |
 | `make cases` | Regenerates `tests/cases` from the reference model. |
@@ -195,6 +250,9 @@ trim took 34 minutes, the drive repair with its setup and hold repair 26,
 finishing and the final report 12 and the stream-out 29. A whole sign-off takes 71 to 88 minutes (b20: 88, with the DRC deck last)
 without the extra rules, most of it in the DRC decks and LVS; it holds about 13 GB,
 so two at once beside a back-end run exhausted the machine's 47 GB.
+Run b21 (12 threads) took 2 hours 9 minutes of stages from an empty
+build folder to the end of detailed routing (36 minutes of it in detailed
+routing) and 34 for the clock trim on the routed design.
 `build/` holds every result and can
 be deleted; make rebuilds each stage when the content of its inputs changes.
 
