@@ -2,9 +2,12 @@
 
 # Skew that the trim aims at over the registers, under the specification's
 # 0.6 ns, and the part of the SRAM clock pins' planned lead that it keeps
-# on top. The ECO rounds after the trim move clk by a few picoseconds: in
-# run b19 the skew went from 0.646 to 0.639 and 0.640 ns over two rounds.
-set trim_skew_target 0.50
+# on top. The trim's own rerouting and resizing move clk past its aim: from
+# 0.50 ns to 0.537 ns in run b20 (26 groups delayed) and to 0.596 ns in
+# run b21 (767 groups), so it aims 0.05 ns lower. The ECO rounds after the
+# trim move clk by a few picoseconds: in run b19 the skew went from 0.646
+# to 0.639 and 0.640 ns over two rounds.
+set trim_skew_target 0.45
 set trim_sram_lead 0.05
 
 # Delay of one sg13g2_buf_4 in series on a clock net at the slow corner,
