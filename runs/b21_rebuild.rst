@@ -7,8 +7,7 @@ routing ran, so that the stages from the clock trim on ran with the new
 post-route order. The two commits differ only in files that no stage
 before the trim reads (``flow/backend.mk``, ``flow/eco.tcl``, the trim's
 scripts and the removed drive repair), so the stamps of every earlier
-stage matched. The session ended before the sign-off could run on it, so
-this record stops at the stage named below.
+stage matched. The session's time ran out after the stream-out, before the sign-off.
 
 Why routing missed its estimates
 --------------------------------
@@ -111,11 +110,17 @@ Stage minutes
      - 34.2
      - 33.8 (after the ECO rounds)
    * - ECO rounds
-     - see below
-     - 204 (four rounds)
+     - 34.7 and 25.8 (two)
+     - 204 (four)
    * - Drive repair
      - none
      - 26.3
+   * - Finishing and final report
+     - 12.3
+     - 12.4
+   * - Stream-out
+     - 22.5 (beside a CI run)
+     - 29.1
 
 Each extraction took about one minute. The stages from an empty folder to
 the end of detailed routing sum to 2 hours 9 minutes (b19: 2 hours 7
@@ -162,9 +167,37 @@ template collars' leaves, so the trim delayed 767 groups by one or two
 repair of 178 buffers) and rerouted 3,557 nets. The project's clock check
 on ``5_3_trim`` with its own SPEF: registers 2.317 to 2.913 ns, SRAM clock
 pins 2.377 to 2.632 ns, insertion 2.913 ns, skew 0.596 ns against the
-limit of 0.6 ns. The trim aims at 0.50 ns; it counts 0.14 ns for each
-buffer, and groups that wanted two buffers ended one short of the target
-where a buffer gave less. This is the weakest figure of the run.
+limit of 0.6 ns. The trim aimed at 0.50 ns; its own rerouting of 3,557
+nets and its resizing moved the arrivals past that aim (b20: 0.537 ns for
+the same aim, with 26 groups delayed). This is the weakest figure of the
+run, and commit dcfa794 lowers the aim to 0.45 ns for the next run.
+
+The ECO rounds. Each round's report gives the timing of its input on
+extracted wires, every mode and corner:
+
+.. code-block:: text
+
+   round 1, reading the trim's result
+   func_slow      wns    0.081 tns      0.000 hold    0.054
+   func_fast      wns    3.879 tns      0.000 hold    0.009
+   func_typ       wns    3.080 tns      0.000 hold    0.039
+   22 slew violations, no setup violation, 28 hold endpoints,
+   21 SRAM inputs buffered, 206 cells changed, 293 nets routed again,
+   0 router markers, 2 antenna rounds
+
+   round 2, reading round 1's result
+   func_slow      wns    0.085 tns      0.000 hold    0.098
+   func_fast      wns    3.879 tns      0.000 hold    0.008
+   func_typ       wns    3.082 tns      0.000 hold    0.050
+   13 slew violations, no setup violation, 6 hold endpoints,
+   6 SRAM inputs buffered, 51 cells changed, 73 nets routed again,
+   0 router markers, 1 antenna round
+
+The shift mode kept 20.6 ns of setup slack at the slow corner throughout.
+Each post-route stage's time is mostly the router: its pin access and
+first passes take about 10 minutes however small the change, and each
+antenna round runs them again (after its routing, round 1 found 4 nets
+over the antenna ratio, then 1, round 2 found 2, and the trim 5).
 
 The sign-off's skew figure
 --------------------------
@@ -193,9 +226,35 @@ distortion. The project's check times every clk sink, the lockup latches
 included (2.48 to 2.70 ns), on the rising edge: no sink is left out, and
 on each edge alone the tree keeps within the target.
 
+Finishing (decap and filler cells, one more routing pass) took 9.3
+minutes and the final report 3.0. The flow's final report, on the three
+corners' extracted wires:
+
+.. code-block:: text
+
+   func_slow      wns    0.088 tns      0.000 hold    0.100
+   func_fast      wns    3.879 tns      0.000 hold    0.050
+   func_typ       wns    3.084 tns      0.000 hold    0.092
+   shift_slow     wns   20.648 tns      0.000 hold    0.100
+   capture_slow   wns    0.088 tns      0.000 hold    0.100
+   bist_slow      wns    0.088 tns      0.000 hold    0.100
+   clk       sinks  10402 insertion  2.921 skew  0.603
+   pix_clk   sinks    243 insertion  1.921 skew  0.475
+   standard cells 119574 (with decap and filler)
+
+The project's checks on ``6_final`` (run by hand, as ``scripts/signoff.sh``
+runs them): chains 1,326 to 1,327 flops (0.08%), 6 lockup latches, pass;
+hold cells 979, 1.03% of cell area, pass; utilization 53.65% (95,607
+cells and the SRAMs over the core), pass; signal layers, pass; clock
+**fail**: registers 2.318 to 2.921 ns, SRAM clock pins 2.381 to
+2.632 ns, insertion 2.921 ns, skew 0.603 ns over the 0.6 ns limit, from
+``u_win_stats.near_square[13]`` to ``u_image.g_buffer[0].row_buffer[291]``.
+
 Not done in this run
 --------------------
 
-The ECO rounds, finishing, the stream-out and the sign-off had not all
-finished when the session ended; see the table of runs for the last stage
-reached. No whole sign-off has run on b21.
+The sign-off command, the netlist simulations, the static drop check and
+the views did not run on b21: the session's time ran out after the
+stream-out. The clock check's miss of 3 ps is the run's one known
+failure; the trim's lower aim (commit dcfa794) is the next run's answer.
+The pin list, chain files and test description keep run b20's figures.

@@ -56,4 +56,8 @@ b20_clock_trim,58c5a3a,sign-off (SIGNOFF FAIL on a stale pending row),0.027,,0.0
 b21_rebuild,6950f86,detailed placement,-0.031,-0.031,,,,1366376,84307
 b21_rebuild,6950f86,repair on global routes (estimates at 1.11),-0.027,-0.130,-0.002,0,,1544802,94509
 b21_rebuild,6950f86,detailed route (extracted; read by the trim),0.357,0.000,-0.197,,0,1544905,94528
-b21_rebuild,a031236,clock trim (clk skew 0.596 ns),,,,,0,1559404,95509
+b21_rebuild,a031236,clock trim (extracted; read by ECO round 1; clk skew 0.596 ns),0.081,0.000,0.009,,0,1559404,95509
+b21_rebuild,a031236,ECO round 1 (extracted; read by round 2),0.085,0.000,0.008,,0,1560384,95588
+b21_rebuild,a031236,ECO round 2,,,,,0,1560618,95607
+b21_rebuild,a031236,final report (extracted; clk skew 0.603 ns),0.088,0.000,0.050,,0,1764586,119574
+b21_rebuild,a031236,stream-out (no sign-off ran),,,,,,1560618,95607

@@ -14,8 +14,8 @@ JTAG TAP and a March C- memory self-test.
 
 ![Floorplan](runs/floorplan.png)
 
-The picture shows run b21's latest routed checkpoint (`make floorplan-image`
-with `IMAGE_DB`, `flow/floorplan_image.tcl`) with every net hidden: the
+The picture shows run b21's final database (`make floorplan-image`,
+`flow/floorplan_image.tcl`) with every net hidden: the
 template SRAM strips `u_tmpl0` to `u_tmpl3` at the top and `u_tmpl4` to
 `u_tmpl7` at the bottom, the ROI strip `u_roi0`/`u_roi1` above the centre
 band of logic (coloured by placement density), the core ring and the pad
@@ -99,13 +99,14 @@ below are b20's unless a row names b21. These runs stand behind them:
 | Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | 9f0923f |
 | Instances after scan insertion | about 32,000 | 72,046 standard cells after scan replacement, to which chain stitching adds 6 lockup latches and 8 scan-out gates (b21); 84,307 placed (b21); 93,270 routed without fill and decap, 116,760 with decap (b20). The sign-off's size check counts 71,898 cells, buffers and ties aside (b20) | b21, b20 |
 | Lane count | 12 to 20 | 16 | specification, section Floorplan |
-| Setup, slow corner, extracted | no negative slack | +0.027 ns in the sign-off (func, capture, bist); +0.031 ns in the flow's final report. b16: +0.011 ns | b20 |
-| Hold, every mode and corner | no negative slack | +0.043 ns at worst in the sign-off (fast corner); +0.050 ns in the flow's final report | b20 |
+| Setup, slow corner, extracted | no negative slack | +0.027 ns in the sign-off (func, capture, bist); +0.031 ns in the flow's final report. b21, flow's final report only: +0.088 ns | b20, b21 |
+| Hold, every mode and corner | no negative slack | +0.043 ns at worst in the sign-off (fast corner); +0.050 ns in the flow's final report. b21, flow's final report only: +0.050 ns | b20, b21 |
 | Slew and load limits | none over | none over at any corner (the sign-off's electrical check, 37 of 37 items; the drive repair buffered 8 drivers) | b20 |
 | clk insertion and skew | at most 3.5 ns and 0.6 ns | 2.735 ns and 0.537 ns over every sink (project check; registers 2.237 to 2.735 ns, SRAM clock pins 2.198 to 2.506 ns); b16: 3.395 and 0.969. The sign-off's figure `clock_skew_ns` reads 1.021 ns; its clocks check, which holds port-register skew and clock-pin slew, passed its items | b20 |
+| clk skew, current flow | at most 0.6 ns | 0.603 ns, insertion 2.921 ns (project check on b21's final database: fails by 3 ps) | b21 |
 | Clock-pin slew | at most 150 ps, typical corner | 0 of 10,720 pins over, 118.8 ps at worst (sign-off); b16: 18 over | b20 |
-| Hold cells | under 8% of cell area | 1.00% (910 cells, project check) | b20 |
-| Core utilization | 53% | 48.4% floorplan, 52.72% routed (cells and SRAMs over core) | b09, b20 |
+| Hold cells | under 8% of cell area | 1.00% (910 cells, project check); b21: 1.03% (979) | b20, b21 |
+| Core utilization | 53% | 48.4% floorplan, 52.72% routed (cells and SRAMs over core); b21: 48.5% and 53.65% | b09, b20, b21 |
 | Core and die | frozen outline, die area at most 9,701,500 um2 | 2,388.96 um and 3,114.72 um square, 9,701,480 um2 (derived in the specification, section Floorplan) | b21 |
 | Scan chains | 8, within 2% | 1,322 to 1,323 flops (0.08%), 6 lockup latches, shift simulated on the final netlist | b20 |
 | Global-route overflow, router markers | none | 0 and 0 (routing, every ECO round, the trim, drive repair and finishing); the sign-off's routing check: 0 opens, 0 shorts, 0 rule violations | b19, b20 |
@@ -192,22 +193,27 @@ Open, each with its figure in `signoff/pending` where the sign-off or a
 project check measures it:
 
 - No whole sign-off has run on the current RTL and flow. Run b21, from an
-  empty build folder, stopped at the stage in `runs/runs.csv` when the
-  session ended, and no run has yet shown the rebuild with its sign-off
-  within six hours: b21's stages to the end of the clock trim took 2 hours
-  43 minutes, and b20's finishing, stream-out (now 16.5 minutes) and
-  sign-off about 1 hour 50 minutes more, around two ECO rounds whose
-  length b21 gives in its record if they finished.
-- clk skew after b21's trim read 0.596 ns against the 0.6 ns limit
-  (project check on the trim's own extraction). The centre region's
-  leaves came out of routing about 0.5 ns under the template collars', and
-  the trim, which only adds delay in steps of one buffer, ended 0.096 ns
-  over its own 0.50 ns target.
+  empty build folder, reached the GDS (its stages sum to the figure in
+  `runs/b21_rebuild.rst`), and the session ended before the sign-off
+  could run on it. No run has yet shown the rebuild with its sign-off
+  within six hours: b21's stages took about 4 hours 40 minutes to the
+  GDS, and b20's sign-off 88 minutes (now with 12 jobs).
+- clk skew: 0.603 ns on b21's final database against the 0.6 ns limit
+  (`scripts/check_clock.py`, which fails). The centre region's leaves came
+  out of routing about 0.5 ns under the template collars', the trim,
+  which only adds delay, aimed at 0.50 ns and its own rerouting left
+  0.596 ns; commit dcfa794 lowers the aim to 0.45 ns, not yet run. The
+  row `clock_skew` stands in `signoff/pending`.
 - The sign-off's routing check counts the 44 signal nets' shapes at their
   bond pads on TopMetal1 and TopMetal2 as wires above Metal5; signoff
   1.6d did so again in every whole run since b09, b20's included. This stands in
   `signoff/pending` as a tool row, and `scripts/check_layers.py` stands in
   for it.
+- The unit script `tests/unit/periph_run.sh` passes its four unit benches
+  but fails its whole-chip lint on one Verilator warning
+  (`SYNCASYNCNET`, the assertion at `rtl/search_ctrl.sv` line 831), on the
+  current RTL and on the RTL before the ROI change alike. The script is
+  not part of CI or `make signoff`.
 - Release 1.0 has not been made: it needs the whole sign-off above and
   `signoff run --release` on its commit.
 - The instance count is nearly three times the requirements' estimate of
@@ -237,8 +243,10 @@ the IHP SG13G2 kit at `$PDK_ROOT` with the OpenROAD platform files at
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets. |
 | `make cases` | Regenerates `tests/cases` from the reference model. |
 
-`make ci` gave '6 passed, 0 failed' from a clean clone with an empty
-`HOME` on 15 cores in 25 minutes on commit c28bdda.
+`make ci` gave '7 passed, 0 failed' from a clean clone with an empty
+`HOME` on 15 cores in 21 minutes 45 seconds on commit dcfa794, beside a
+layout run of 12 threads (c28bdda: 25 minutes, before the early sign-off
+ran beside the landing checks).
 Run b09 took 2.0 hours from an empty build folder to the end of detailed
 routing (77 minutes of it in detailed routing). After routing, the ECO
 rounds took 75, 42, 37 and 21 minutes (runs b12 to b14), each extraction
@@ -252,7 +260,9 @@ without the extra rules, most of it in the DRC decks and LVS; it holds about 13 
 so two at once beside a back-end run exhausted the machine's 47 GB.
 Run b21 (12 threads) took 2 hours 9 minutes of stages from an empty
 build folder to the end of detailed routing (36 minutes of it in detailed
-routing) and 34 for the clock trim on the routed design.
+routing), 34 for the clock trim on the routed design, 35 and 26 for the
+two ECO rounds, 12 for finishing and the final report, and 22.5 for the
+stream-out beside a CI run: 4 hours 44 minutes of stages to the GDS.
 `build/` holds every result and can
 be deleted; make rebuilds each stage when the content of its inputs changes.
 
