@@ -132,13 +132,14 @@ $(TRIM_DB): $(BUILD)/5_3_trim.sha
 
 $(eval $(call extract_stage,5_3_trim,5_3))
 
-# Repair slew, capacitance, setup and hold on a checkpoint's extracted wires
+# Repair slew, capacitance, setup and hold on a checkpoint's extracted
+# wires; the third argument is 1 in the round that repairs antennas
 define eco_round
 $$(BUILD)/$(2).sha: $$(BUILD)/$(1).odb $$(BUILD)/$(1).spef $$(SRAM_FAST_LIB) $$(SRAM_TYP_LIB) FORCE
-	$$(call stamp,$$(BUILD)/$(1).odb $$(BUILD)/$(1).spef $$(SRAM_FAST_LIB) $$(SRAM_TYP_LIB) flow/eco.tcl flow/clock_procs.tcl flow/route_procs.tcl flow/extract_procs.tcl $$(BACKEND_TCL) $$(SDC))
+	$$(call stamp,$$(BUILD)/$(1).odb $$(BUILD)/$(1).spef $$(SRAM_FAST_LIB) $$(SRAM_TYP_LIB) flow/eco.tcl flow/clock_procs.tcl flow/route_procs.tcl flow/extract_procs.tcl $$(BACKEND_TCL) $$(SDC),ANTENNA_REPAIR=$(3))
 
 $$(BUILD)/$(2).odb: $$(BUILD)/$(2).sha
-	$$(call run_stage,$(2),ECO_IN=$(1) ECO_OUT=$(2) $$(OPENROAD) flow/eco.tcl)
+	$$(call run_stage,$(2),ECO_IN=$(1) ECO_OUT=$(2) ANTENNA_REPAIR=$(3) $$(OPENROAD) flow/eco.tcl)
 endef
 
 # The ECO runs in two rounds after the trim, each on the last one's
@@ -149,9 +150,12 @@ endef
 # routed design 3.26 ns short of setup, before the wire estimates took the
 # extraction's scale and the repairs before routing a data slew target,
 # then the trim and a drive repair of the trim's own buffers.
-$(eval $(call eco_round,5_3_trim,5_4_eco))
+# Only the last round repairs antennas, for those of every routing stage:
+# each antenna round reruns the router (8 to 9 minutes in run b21), and run
+# b21 spent about 42 minutes in five rounds over four stages.
+$(eval $(call eco_round,5_3_trim,5_4_eco,0))
 $(eval $(call extract_stage,5_4_eco,5_4))
-$(eval $(call eco_round,5_4_eco,$(LAST_ECO)))
+$(eval $(call eco_round,5_4_eco,$(LAST_ECO),1))
 $(eval $(call extract_stage,$(LAST_ECO),5_5))
 
 $(BUILD)/6_final.sha: $(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE

@@ -141,7 +141,7 @@ detailed_placement
 check_placement -verbose
 
 set drc_report $report_dir/${trim_out}_drc.rpt
-lassign [reroute_changes $start $touched $drc_report] changed rerouted rounds
+lassign [reroute_changes $start $touched $drc_report 0] changed rerouted rounds
 check_antennas -report_file $report_dir/${trim_out}_antennas.txt
 set markers [router_markers $drc_report]
 write_report $trim_out.txt [concat \

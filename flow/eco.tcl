@@ -13,6 +13,11 @@ source flow/backend_procs.tcl
 # buffers their drivers, and its own few changes are small.
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_4_eco"}]
+# 1 in the last round, which repairs the antennas of every routing stage
+if {![info exists ::env(ANTENNA_REPAIR)] || $::env(ANTENNA_REPAIR) ni {0 1}} {
+  error "ANTENNA_REPAIR must be 0 or 1"
+}
+set antenna_repair $::env(ANTENNA_REPAIR)
 open_checkpoint $eco_in.odb
 source flow/clock_procs.tcl
 source flow/route_procs.tcl
@@ -232,7 +237,7 @@ check_placement -verbose
 
 # Route again every net on a cell that is new, resized or moved
 set drc_report $report_dir/${eco_out}_drc.rpt
-lassign [reroute_changes $start $touched $drc_report] changed rerouted rounds
+lassign [reroute_changes $start $touched $drc_report $antenna_repair] changed rerouted rounds
 check_antennas -report_file $report_dir/${eco_out}_antennas.txt
 set markers [router_markers $drc_report]
 write_report $eco_out.txt [concat \

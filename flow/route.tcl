@@ -15,10 +15,10 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route, then repair the antennas that the final wires show and route the
-# changed nets again
+# Route; the antennas that the wires show are repaired by the last ECO
+# round (route_with_antennas)
 set drc_report $report_dir/route_drc.rpt
-set rounds [route_with_antennas $drc_report]
+set rounds [route_with_antennas $drc_report 0]
 check_antennas -report_file $report_dir/route_antennas.txt
 set markers [router_markers $drc_report]
 write_report route.txt [concat \

@@ -10,13 +10,20 @@ proc cell_places {} {
   return $places
 }
 
-# Route, then repair the antennas that the wires show and route the changed
-# nets again, up to the flow's number of rounds. Returns the rounds taken.
-proc route_with_antennas {drc_report} {
+# Route, then, where repair is 1, repair the antennas that the wires show
+# and route the changed nets again, up to the flow's number of rounds. With
+# route_first 0 the first route is left out, for a database whose wires are
+# already routed. Returns the rounds taken. Each antenna round reruns the
+# router's pin access and first passes, 8 to 9 minutes at the pinned thread
+# count in run b21, so only the last routing stage repairs antennas: the
+# diodes of earlier stages would be moved or rerouted by the stages after.
+proc route_with_antennas {drc_report repair {route_first 1}} {
   set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
-  detailed_route {*}$route_args
+  if {$route_first} {
+    detailed_route {*}$route_args
+  }
   set rounds 0
-  while {[check_antennas] > 0 && $rounds < $::antenna_iterations} {
+  while {$repair && [check_antennas] > 0 && $rounds < $::antenna_iterations} {
     repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
     detailed_route {*}$route_args
     incr rounds
@@ -79,9 +86,10 @@ proc remove_dead_buffers {} {
 
 # Route again, inside an incremental global route that the caller started,
 # every net in the dictionary touched and every net on a cell that is new,
-# resized or moved since the places noted in start. Returns the changed
-# cells, the nets routed again and the antenna rounds.
-proc reroute_changes {start touched drc_report} {
+# resized or moved since the places noted in start; where repair is 1,
+# repair antennas after (route_with_antennas). Returns the changed cells,
+# the nets routed again and the antenna rounds.
+proc reroute_changes {start touched drc_report repair} {
   set touched [dict merge $touched [remove_dead_buffers]]
   set changed 0
   foreach inst [[block] getInsts] {
@@ -109,12 +117,16 @@ proc reroute_changes {start touched drc_report} {
   global_route -end_incremental
 
   # Skip the router when nothing changed, since its pin access and first
-  # passes take about 20 minutes on the whole design even then
+  # passes take 8 to 9 minutes on the whole design even then, unless
+  # antennas are to be repaired
   if {[dict size $touched] == 0} {
     file delete $drc_report
-    return [list 0 0 0]
+    if {!$repair || [check_antennas] == 0} {
+      return [list 0 0 0]
+    }
+    return [list 0 0 [route_with_antennas $drc_report $repair 0]]
   }
-  set rounds [route_with_antennas $drc_report]
+  set rounds [route_with_antennas $drc_report $repair]
   return [list $changed [dict size $touched] $rounds]
 }
 
