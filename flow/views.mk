@@ -18,9 +18,8 @@ view_spef = $(BUILD)/6_final$(if $(filter slow,$(1)),,_$(1)).spef
 
 views: $(VIEW_MANIFEST)
 
-# The sign-off run checks the views against the files that the sign-off
-# command read, so it builds them first
-signoff: views
+# scripts/signoff.sh builds the views beside the sign-off command, whose
+# files they are copies of, and checks them once both have finished
 
 # Copy the GDS with seal ring and fill, and the SPEF of each corner. Copies,
 # not links, so that a later stream-out or extraction in place cannot change

@@ -35,6 +35,11 @@ echo "signoff: signoff run started in the background $(date +%H:%M:%S)"
 signoff run signoff/fieldfare.toml -j 12 --record > "$log_dir/signoff.log" 2>&1 &
 signoff_pid=$!
 
+# Hand-off views, built beside the sign-off command from the files that it
+# reads (about a quarter of an hour of sessions that would otherwise come
+# ahead of it), and checked once it has finished
+check views-build make views
+
 # Netlist simulations of the final netlist
 check netlist-xprop python3 scripts/netlist_sim.py --netlist $build/6_final.v --check xprop
 check netlist-scan python3 scripts/netlist_sim.py --netlist $build/6_final.v --check scan
