@@ -41,10 +41,11 @@ RESIZE_DB := $(BUILD)/3_1_resize.odb
 SCAN_TREE_DB := $(BUILD)/3_1_scan_tree.odb
 DPLACE_DB := $(BUILD)/3_2_dplace.odb
 
-.PHONY: synth floorplan place timing ci-flow ci-checks check-floorplan check-floorplan-selftest image clean-flow FORCE
+.PHONY: synth floorplan dplace place timing ci-flow ci-checks check-floorplan check-floorplan-selftest image clean-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(PDN_DB)
+dplace: $(DPLACE_DB)
 place: $(DPLACE_DB) timing
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they

@@ -36,14 +36,15 @@ function_pid=$!
 step model python3 model/test_ncc_model.py
 step fill-selftest python3 flow/gds.py --selftest-dummy
 step cases make cases-check
-step flow make -j 1 place
+step flow make -j 1 dplace
 
-# Run the early sign-off beside the landing checks, both on the placed design
+# Run the early sign-off beside the placed design's timing and landing
+# checks, which it does not wait for
 echo "ci: early started in the background $(date +%H:%M:%S)"
 signoff run signoff/fieldfare.toml --early build/fieldfare/3_2_dplace.odb -j 4 \
   --out build/ci/signoff-early > "$log_dir/early.log" 2>&1 &
 early_pid=$!
-step checks make -j 4 ci-checks check-floorplan check-floorplan-selftest
+step checks make -j 4 timing ci-checks check-floorplan check-floorplan-selftest
 if wait "$early_pid"; then
   passed=$((passed + 1))
   echo "ci: early passed $(date +%H:%M:%S)"
