@@ -101,9 +101,9 @@ The flop at the ``scan_out`` end of a chain drives its pin through an AND
 gate, whose other input is ``test_mode``, and the output pad, so its bit is
 on the pin before the first shift edge. Each rising edge moves every bit one flop towards
 ``scan_out``. Lockup latches add no bit. No cell on any chain inverts its
-bit (run b20), so ``scan_out`` returns the bits exactly as ``scan_in``
-loaded them. A load or unload of the longest chain takes 1,323 shift
-cycles, 66.15 us at 20 MHz (run b20).
+bit (run b22), so ``scan_out`` returns the bits exactly as ``scan_in``
+loaded them. A load or unload of the longest chain takes 1,327 shift
+cycles, 66.35 us at 20 MHz (run b22).
 
 Capture
 ~~~~~~~
@@ -139,7 +139,7 @@ flop on a chain takes the rising edge of its clock. A chain that holds
 flops of both clocks has its ``clk`` flops first, then one lockup latch
 (``sg13g2_dllrq_1``) on ``clk``, which is transparent while ``clk`` is
 low, then its ``pix_clk`` flops. Bit n is the n-th flop counted from
-``scan_in``, as in the chain files. Run b20:
+``scan_in``, as in the chain files. Run b22:
 
 .. list-table::
    :header-rows: 1
@@ -154,53 +154,53 @@ low, then its ``pix_clk`` flops. Bit n is the n-th flop counted from
    * - 0
      - ``scan_in[0]`` (6)
      - ``scan_out[0]`` (13)
-     - 1,322
+     - 1,326
      - clk, pix_clk
-     - ``scan_lockup_0``, between bits 1,320 and 1,321
+     - ``scan_lockup_0``, between bits 1,324 and 1,325
    * - 1
      - ``scan_in[1]`` (7)
      - ``scan_out[1]`` (14)
-     - 1,322
-     - clk, pix_clk
-     - ``scan_lockup_1``, between bits 1,321 and 1,322
+     - 1,326
+     - clk
+     - none
    * - 2
      - ``scan_in[2]`` (10)
      - ``scan_out[2]`` (15)
-     - 1,322
-     - clk
-     - none
+     - 1,326
+     - clk, pix_clk
+     - ``scan_lockup_2``, between bits 1,324 and 1,325
    * - 3
      - ``scan_in[3]`` (11)
      - ``scan_out[3]`` (16)
-     - 1,323
+     - 1,326
      - clk
      - none
    * - 4
      - ``scan_in[4]`` (48)
      - ``scan_out[4]`` (43)
-     - 1,322
+     - 1,326
      - clk, pix_clk
-     - ``scan_lockup_4``, between bits 1,286 and 1,287
+     - ``scan_lockup_4``, between bits 1,297 and 1,298
    * - 5
      - ``scan_in[5]`` (47)
      - ``scan_out[5]`` (41)
-     - 1,322
+     - 1,326
      - clk, pix_clk
-     - ``scan_lockup_5``, between bits 1,270 and 1,271
+     - ``scan_lockup_5``, between bits 1,231 and 1,232
    * - 6
      - ``scan_in[6]`` (46)
      - ``scan_out[6]`` (40)
-     - 1,322
+     - 1,326
      - clk, pix_clk
-     - ``scan_lockup_6``, between bits 1,283 and 1,284
+     - ``scan_lockup_6``, between bits 1,324 and 1,325
    * - 7
      - ``scan_in[7]`` (44)
      - ``scan_out[7]`` (37)
-     - 1,323
+     - 1,327
      - clk, pix_clk
-     - ``scan_lockup_7``, between bits 1,189 and 1,190
+     - ``scan_lockup_7``, between bits 1,214 and 1,215
 
-The chains hold 10,578 flops in run b20, and the final-netlist simulation
+The chains hold 10,609 flops in run b22, and the final-netlist simulation
 of that run shifted a different sequence through each chain and got every
 bit back after exactly its length. The 199 scan flops off the chains keep
 their value while the chains shift: 136 flops on ``jtag_tck`` (one of them
