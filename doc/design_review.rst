@@ -290,8 +290,10 @@ Later review
        scaled by the slow corner's extraction factor of 1.11, the repairs
        before routing hold data slews to 0.8 ns at the slow corner, and
        the clock tree is built and balanced on those estimates. A post-route
-       stage that changes nothing skips the router.
-     - The clean run's record, which gives each stage's minutes
+       stage that changes nothing skips the router, only the last ECO
+       round repairs antennas, and the hand-off views are built beside
+       the sign-off command.
+     - The clean run's record (run b22), which gives each stage's minutes
    * - L3
      - The sign-off's ``clock_skew_ns`` read 1.021 ns on run b20 against
        the project's 0.537 ns over every clk sink, and the difference was
@@ -309,7 +311,7 @@ Later review
        lockup latches included (2.48 to 2.70 ns), so no sink is left out,
        and the tree meets the skew target on each edge.
      - The project's clock check under ``make signoff``, and the run
-       record of the clean run
+       record of the clean run (run b22)
    * - L4
      - ``spi_miso`` is an ``sg13g2_IOPadOut16mA`` driven at all times,
        and goes low about three core cycles after ``spi_cs_n`` rises, so

@@ -61,3 +61,10 @@ b21_rebuild,a031236,ECO round 1 (extracted; read by round 2),0.085,0.000,0.008,,
 b21_rebuild,a031236,ECO round 2,,,,,0,1560618,95607
 b21_rebuild,a031236,final report (extracted; clk skew 0.603 ns),0.088,0.000,0.050,,0,1764586,119574
 b21_rebuild,a031236,stream-out (no sign-off ran),,,,,,1560618,95607
+b22_clean_signoff,ad83f53,detailed placement,-0.031,-0.031,,,,1366376,84307
+b22_clean_signoff,ad83f53,repair on global routes (estimates at 1.11),-0.027,-0.130,-0.002,0,,1544802,94509
+b22_clean_signoff,ad83f53,detailed route (extracted; read by the trim; no antenna repair),0.357,0.000,-0.187,,0,1544802,94509
+b22_clean_signoff,ad83f53,clock trim (extracted; read by ECO round 1),-0.099,-0.682,0.019,,0,1560910,95595
+b22_clean_signoff,ad83f53,ECO round 1 (extracted; read by round 2),0.128,0.000,0.009,,0,1561718,95654
+b22_clean_signoff,ad83f53,ECO round 2 with antenna repair,,,,,0,1562042,95699
+b22_clean_signoff,ad83f53,final report (extracted; clk skew 0.514 ns),0.170,0.000,0.047,,0,1766024,119671
