@@ -187,13 +187,12 @@ Power
      - Core power
      - Source
    * - Correlation workload at 120 MHz
-     - 59.4 mW
-     - Sign-off power check of run b20: the testbench's sustained
-       workload, functional mode, typical corner. 26.9 mW of it is the
-       clock network.
+     - 64.4 mW
+     - Sign-off power check of run b22: the testbench's sustained
+       workload, functional mode, typical corner.
    * - Memory self-test at 120 MHz
-     - 157 mW
-     - The project's IR check of run b20, with the activity of the
+     - 162 mW
+     - The project's IR check of run b22, with the activity of the
        final-netlist self-test simulation, typical corner. The SRAMs take
        99.7 mW of it.
 
@@ -205,17 +204,17 @@ your loads and toggle rates.
    :header-rows: 1
    :widths: 30 18 18 34
 
-   * - Static drop (run b20)
+   * - Static drop (run b22)
      - ``VDD``
      - ``VSS``
      - Limit
-   * - Workload, 59.4 mW
-     - 0.33%
-     - 0.23%
+   * - Workload, 64.4 mW
+     - 0.37%
+     - 0.25%
      - 1.6%, which is 2% at 1.25 times the workload's power
-   * - Self-test, 157 mW
-     - 0.775%
-     - 0.498%
+   * - Self-test, 162 mW
+     - 0.796%
+     - 0.509%
      - 2%
 
 Die and bond pads
@@ -230,8 +229,8 @@ and bond pad centre. Signals reach their bond pads on TopMetal2.
 What is not signed off
 ----------------------
 
-The chip is not signed off. Run b20's whole sign-off passed 27 checks and
-ended with SIGNOFF FAIL, with these two checks not passed:
+The chip is not signed off. Run b22's whole sign-off gave SIGNOFF OPEN:
+28 checks passed, and one item stayed open:
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +238,6 @@ ended with SIGNOFF FAIL, with these two checks not passed:
 
    * - Check
      - State
-   * - Clocks
-     - Failed only because a pending entry for an earlier clock tree had
-       nothing left to cover. The entry was removed, and the clocks check
-       then passed alone on the same database (38 of 38 items). No whole
-       sign-off has yet run with the pending list as it stands.
    * - Routing, top layer
      - Open. The check counts as wires above Metal5 the shapes of the 44
        signal nets on TopMetal1 and TopMetal2 at their bond pads: each
@@ -254,6 +248,7 @@ ended with SIGNOFF FAIL, with these two checks not passed:
        its bond pad or lies within its net's bond pad and I/O cell. The
        item stays open as a fault of the sign-off tool.
 
-Setup and hold in every mode at every corner, slew and load limits, DRC,
-LVS, the power grid, static drop, equivalence and the final-netlist
-simulations passed in run b20.
+Setup and hold in every mode at every corner, slew and load limits, the
+clocks, DRC, LVS, the power grid, static drop, equivalence, the
+comparison of the final netlist with the RTL and the final-netlist
+simulations passed in run b22, as did every check of the project's own.

@@ -419,7 +419,7 @@ takes 10 TCK cycles and a data scan of n bits takes n + 5.
    * - ``MBIST_START`` instruction scan
      - 10 TCK
      - 1.0 us
-   * - Self-test, Update-IR to ``st_busy`` low (run b20)
+   * - Self-test, Update-IR to ``st_busy`` low (run b22)
      - 5,132 clk
      - 42.77 us
    * - ``MBIST_STATUS`` instruction scan
@@ -436,7 +436,7 @@ takes 10 TCK cycles and a data scan of n bits takes n + 5.
      - 96.7 us
 
 The self-test cycles were counted in the final-netlist simulation of run
-b20 and include the request's synchronizer and up to eight cycles of
+b22 and include the request's synchronizer and up to eight cycles of
 status hold.
 
 Final-netlist simulation
@@ -444,7 +444,7 @@ Final-netlist simulation
 
 The sign-off runs the self-test on the final netlist with the TAP sequence
 above, once on good SRAMs and once with bit 7 of word 123 of ``u_tmpl3``
-stuck at 1. Run b20:
+stuck at 1. Run b22:
 
 .. list-table::
    :header-rows: 1

@@ -68,3 +68,4 @@ b22_clean_signoff,ad83f53,clock trim (extracted; read by ECO round 1),-0.099,-0.
 b22_clean_signoff,ad83f53,ECO round 1 (extracted; read by round 2),0.128,0.000,0.009,,0,1561718,95654
 b22_clean_signoff,ad83f53,ECO round 2 with antenna repair,,,,,0,1562042,95699
 b22_clean_signoff,ad83f53,final report (extracted; clk skew 0.514 ns),0.170,0.000,0.047,,0,1766024,119671
+b22_clean_signoff,ad83f53,sign-off (SIGNOFF OPEN: routing top layer only),0.173,0.000,0.047,,0,1562042,95699
