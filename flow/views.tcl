@@ -74,9 +74,20 @@ proc write_model {corner} {
   }
   read_db $::out_dir/6_final.odb
 
-  # Read the functional mode at this corner
+  # Read the functional mode at this corner without the board's driving
+  # cell. write_timing_model adds the delay of a set_driving_cell into every
+  # input arc, so a model written with it would count the sg13g2_buf_4 that
+  # stands for the board twice at the top: once in the model, once in the
+  # integrator's own drive. Its arcs are scalars: without the driving cell
+  # each input arc starts from an ideal edge at the pad.
   set ::clock_tree_built 1
+  rename ::set_driving_cell ::views_set_driving_cell
+  proc ::set_driving_cell {args} {
+    puts "Left out for the timing model: set_driving_cell [lrange $args 0 end-1] on [llength [lindex $args end]] inputs"
+  }
   read_sdc -mode func constraints/func.sdc
+  rename ::set_driving_cell {}
+  rename ::views_set_driving_cell ::set_driving_cell
   read_spef -name $corner $::out_dir/$spef
   define_scene func_$corner -mode func -liberty $libs -spef $corner
 

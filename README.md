@@ -116,9 +116,6 @@ project check measures it:
   but fails its whole-chip lint on one Verilator warning
   (`SYNCASYNCNET`, the assertion at `rtl/search_ctrl.sv` line 831). The
   script is not part of CI or `make signoff`.
-- The timing models (`make views`) are written with the board drive that
-  the constraints assume (an `sg13g2_buf_4` on every input), so each input
-  arc holds that buffer's delay.
 - The instance count is nearly three times the requirements' estimate of
   32,000. The specification's Floorplan section explains why LANES stays
   at 16.
@@ -140,7 +137,7 @@ on it. `make views` (run by `make signoff`) writes the hand-off views to
 | Parasitics, slow, typical and fast corner | `fieldfare_chip_slow.spef`, `_typ.spef`, `_fast.spef` |
 | Constraints of each mode, as the sign-off read them | `fieldfare_chip_func.sdc`, `_shift.sdc`, `_capture.sdc`, `_bist.sdc` |
 | Abstract | `fieldfare_chip.lef` |
-| Timing model of each corner, one corner to a session | `fieldfare_chip_slow.lib`, `_typ.lib`, `_fast.lib` |
+| Timing model of each corner, one corner to a session, the functional mode without the board's driving cell | `fieldfare_chip_slow.lib`, `_typ.lib`, `_fast.lib` |
 | Manifest: each view's size and checksum, the commit and the database | `MANIFEST.txt` |
 
 `scripts/check_views.py`, which `make signoff` runs once the sign-off has
