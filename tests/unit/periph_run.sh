@@ -35,12 +35,20 @@ cell_models=(
     "$kit/sg13g2_io/verilog/sg13g2_io.v"
 )
 
-# Waive warnings in the kit models, and width extension in the testbenches' check calls
+# Waive warnings in the kit models, width extension in the testbenches'
+# check calls, and SYNCASYNCNET on the core's reset net rst_core_n
+# (declared at rtl/ncc_core.sv line 45). Verilator counts the reset's use in
+# an assertion's disable iff (search_ctrl's boundary_ready) as a synchronous
+# use of a net that the registers take as an asynchronous reset; disable
+# iff is asynchronous in SystemVerilog, and assertions are not synthesized.
+# The waiver names that one declaration, so the warning still stands for
+# every other net.
 config=$build/waivers.vlt
 cat > "$config" <<VLT
 \`verilator_config
 lint_off -file "$kit/*"
 lint_off -rule WIDTHEXPAND -file "$root/tests/unit/periph_*_tb.sv"
+lint_off -rule SYNCASYNCNET -file "$root/rtl/ncc_core.sv" -lines 45
 VLT
 
 # Build and run one testbench, which prints PASS <name> when every check holds

@@ -112,10 +112,6 @@ project check measures it:
   stands in for it.
 - Release 1.0 has not been made: `signoff run --release` has not yet run
   on run b22's commit and database.
-- The unit script `tests/unit/periph_run.sh` passes its four unit benches
-  but fails its whole-chip lint on one Verilator warning
-  (`SYNCASYNCNET`, the assertion at `rtl/search_ctrl.sv` line 831). The
-  script is not part of CI or `make signoff`.
 - The instance count is nearly three times the requirements' estimate of
   32,000. The specification's Floorplan section explains why LANES stays
   at 16.
