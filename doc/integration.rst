@@ -230,7 +230,9 @@ What is not signed off
 ----------------------
 
 The chip is not signed off. Run b22's whole sign-off gave SIGNOFF OPEN:
-28 checks passed, and one item stayed open:
+28 checks passed, and one item stayed open. The release run of release
+1.0 on the same database gave SIGNOFF FAIL on that item alone, since the
+release bars fail any open item:
 
 .. list-table::
    :header-rows: 1

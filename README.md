@@ -55,6 +55,7 @@ and bench of that commit.
 | Signal routing layers | Metal1 to Metal5 | Metal2 to Metal5 in the core; 44 signal nets reach TopMetal2 at their bond pads (88 bridge shapes, each inside its bond pad and I/O cell) | `scripts/check_layers.py` |
 | Rebuild with sign-off | one working session | 5 hours 1 minute from an empty build folder to the verdict: 3 h 54 min of stages to the GDS, 67 min of sign-off with the views and project checks beside it | make log |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed; open: routing (its top-layer item, a tool row); not applicable: frozen, rebuilt, levels, faults, record (written by the run). Project checks: 19 of 19 passed, views check included | `signoff run` |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF FAIL: 29 passed (record included); failed: routing, the same tool row, which the release bars count as a failure; on release commit 5e5e53f with b22's database (`runs/release_1.0.rst`) | `signoff run --release` |
 
 ## Status
 
@@ -64,7 +65,8 @@ routing check's top layer, which stands in `signoff/pending` as a fault
 of the sign-off tool (below); every project check passed, with its run on
 a bad input. Run b22 is `make signoff` on commit ad83f53 from an empty
 build folder, 5 hours 1 minute wall-clock with its sign-off
-(`runs/b22_clean_signoff.rst`).
+(`runs/b22_clean_signoff.rst`). Release 1.0 is commit 5e5e53f with b22's
+database; its release run failed on that item alone (see Release).
 
 Closed:
 
@@ -97,6 +99,11 @@ Closed:
   0.65 ns of duty-cycle distortion (`runs/b21_rebuild.rst`); the project's
   check times every clk sink, the lockup latches included, on the rising
   edge.
+- The unit benches of the periphery and the whole-chip lint
+  (`tests/unit/periph_run.sh`, 5 of 5 on dff8adb; not part of CI or
+  `make signoff`). The lint waives Verilator's `SYNCASYNCNET` on the core
+  reset's declaration alone, raised for its use in an assertion's
+  `disable iff`.
 - The hand-off views (`make views`, see Release), the pin list
   (`doc/pins.rst`) and the chain files (`doc/chains/`) generated from the
   final database, the production test description (`doc/test.rst`) and
@@ -110,8 +117,9 @@ project check measures it:
   1.6d did so again in run b22, as in every whole run since b09. This
   stands in `signoff/pending` as a tool row, and `scripts/check_layers.py`
   stands in for it.
-- Release 1.0 has not been made: `signoff run --release` has not yet run
-  on run b22's commit and database.
+- Release 1.0 (commit 5e5e53f) is not signed off: its release run,
+  `signoff run --release`, failed on the routing tool row alone, as the
+  release bars fail any open item (`runs/release_1.0.rst`).
 - The instance count is nearly three times the requirements' estimate of
   32,000. The specification's Floorplan section explains why LANES stays
   at 16.
@@ -121,25 +129,39 @@ the next pass changed; `runs/runs.csv` holds their figures.
 
 ## Release
 
-Release 1.0 is to be the commit of a run like b22: from an empty build
-folder, `make signoff`, then `signoff run signoff/fieldfare.toml --release`
-on it. `make views` (run by `make signoff`) writes the hand-off views to
-`build/fieldfare/views` from the final database:
+Release 1.0 is commit 5e5e53f, the design of run b22 with timing models
+written without the board's driving cell. Run b22 built its database from
+an empty build folder on ad83f53, whose stage inputs from synthesis to
+the GDS 5e5e53f leaves unchanged; `signoff run signoff/fieldfare.toml
+--release` ran on 5e5e53f with that database and gave
+`SIGNOFF FAIL fieldfare (not signed off): 29 passed; failed: routing;
+not applicable: frozen, rebuilt, levels, faults`, the routing check's
+top layer being the tool row that the whole run leaves open. The record is
+`runs/release_1.0.rst`.
 
-| View | File |
-|---|---|
-| GDS with seal ring and metal fill | `fieldfare_chip.gds` |
-| Final netlist, without and with supply pins | `fieldfare_chip.v`, `fieldfare_chip.pg.v` |
-| Parasitics, slow, typical and fast corner | `fieldfare_chip_slow.spef`, `_typ.spef`, `_fast.spef` |
-| Constraints of each mode, as the sign-off read them | `fieldfare_chip_func.sdc`, `_shift.sdc`, `_capture.sdc`, `_bist.sdc` |
-| Abstract | `fieldfare_chip.lef` |
-| Timing model of each corner, one corner to a session, the functional mode without the board's driving cell | `fieldfare_chip_slow.lib`, `_typ.lib`, `_fast.lib` |
-| Manifest: each view's size and checksum, the commit and the database | `MANIFEST.txt` |
+To build it: `git checkout 5e5e53f`, then `make signoff` from an empty
+build folder (about five hours on 15 cores), then
+`signoff run signoff/fieldfare.toml --release --out build/signoff-release`.
+`make views` (run by `make signoff`) writes the hand-off views to
+`build/fieldfare/views` from the final database. Release 1.0's views, from
+b22's database on 5e5e53f:
+
+| View | File | Bytes |
+|---|---|---|
+| GDS with seal ring and metal fill | `fieldfare_chip.gds` | 195,138,842 |
+| Final netlist, without and with supply pins | `fieldfare_chip.v`, `fieldfare_chip.pg.v` | 12,990,968 and 15,865,612 |
+| Parasitics, slow, typical and fast corner | `fieldfare_chip_slow.spef`, `_typ.spef`, `_fast.spef` | 99,763,594, 99,479,526 and 99,813,121 |
+| Constraints of each mode, as the sign-off read them | `fieldfare_chip_func.sdc`, `_shift.sdc`, `_capture.sdc`, `_bist.sdc` | 11,818, 13,597, 11,031 and 11,818 |
+| Abstract | `fieldfare_chip.lef` | 662,412 |
+| Timing model of each corner, one corner to a session, the functional mode without the board's driving cell | `fieldfare_chip_slow.lib`, `_typ.lib`, `_fast.lib` | 22,068, 22,067 and 22,066 |
+| Manifest: each view's size and checksum, the commit and the database | `MANIFEST.txt` | |
 
 `scripts/check_views.py`, which `make signoff` runs once the sign-off has
 finished, holds the views to the run: the netlist, GDS and constraints are
 the files that the sign-off read, and the abstract's size and pins match
-the GDS and the pin list. In run b22 the views took 3.7 minutes beside the sign-off, and the check passed, as did its run on a broken copy.
+the GDS and the pin list. In run b22 the views took 3.7 minutes beside the sign-off, and the check passed, as did its run on a broken copy; on
+release 1.0's views it passed 19 of 19, and its run on a broken copy
+failed 7 items, as it must.
 
 ## Using it
 
