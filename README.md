@@ -184,10 +184,10 @@ the IHP SG13G2 kit at `$PDK_ROOT` with the OpenROAD platform files at
 | `make cases` | Regenerates `tests/cases` from the reference model. |
 
 `make ci` gave '7 passed, 0 failed' from a clean clone with an empty
-`HOME` on 15 cores in 20 minutes 2 seconds on commit b01fb8a (whose
-scripts and flow are this commit's), beside run b22's clock tree stage
-(dcfa794: 21 minutes 45 seconds, before the placed design's timing ran
-beside the early sign-off).
+`HOME` on 15 cores in 19 minutes 24 seconds on commit a821fce with
+nothing else running, and in 22 minutes 26 seconds on dff8adb beside run
+b23's routing (the CI driver and the flow up to placement are the same
+on both and on this commit).
 
 Run b22 (12 threads) took 3 hours 54 minutes of stages from an empty
 build folder to the GDS: 2 hours 3 minutes to the end of detailed routing
