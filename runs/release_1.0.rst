@@ -5,7 +5,8 @@ Release 1.0 is commit 5e5e53f. Its database is the one that run b22 built
 from an empty build folder with ``make signoff`` on commit ad83f53
 (``runs/b22_clean_signoff.rst``), and ``signoff run --release`` ran on it
 with 5e5e53f checked out. Run b23, ``make signoff`` on 5e5e53f itself from
-an empty build folder, is recorded below.
+an empty build folder, rebuilt the same database byte for byte and gave
+the same whole-run verdict (below).
 
 What 5e5e53f changes against ad83f53
 ------------------------------------
@@ -121,7 +122,40 @@ From run b22's project checks and final-netlist simulations:
 Run b23
 -------
 
-Not yet recorded.
+Run b23 is ``make signoff`` on 5e5e53f from an empty build folder, 12
+threads, started at 18:49:19 in a separate work tree at 5e5e53f, at a
+lower priority (nice 10) beside the release run, a CI run and the views
+above. Its stages took 4 hours 12 minutes to the GDS (23:01:09), against
+3 hours 54 minutes for b22 alone: synthesis 187 s, scan 14, floorplan 10,
+grid 5, global placement 887, resize 44, scan enable tree 49, detailed
+placement 181, chain stitching 163, clock tree 1,819, hold 1,062, spares
+9, global route 1,273, repair 726, detailed route 1,641, extractions 57,
+48 and 65, trim plan 56, trim 1,182, ECO rounds 1,019 and 2,496,
+finishing 527, final report 149, stream-out 1,425.
+
+Every stage's database equals b22's byte for byte: the synthesized
+netlist and each ``.odb`` from detailed placement to ``6_final.odb``
+(sha256 db928bce7923c2ba... for both) were compared. Of the views, the
+netlists, SDCs, abstract and timing models have the same checksums as
+those in the manifest above. The SPEFs differ only in their ``*DATE``
+line, and the GDS only in the dates of its library and structure records:
+a comparison of every GDS record but those (18,372,088 records in each)
+found them equal.
+
+Its sign-off, ``signoff run signoff/fieldfare.toml -j 12 --record`` with
+the views and project checks beside it, ran from 23:01:09 to 00:31:19
+(90 minutes): 5 hours 42 minutes in all from the empty build folder to
+the verdict. The sign-off's last line:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fieldfare (not signed off): 28 passed; open: routing;
+     not applicable: frozen, rebuilt, levels, faults, record
+
+Its ``--record`` left ``runs/signoff.csv`` unchanged (the work tree stayed
+clean). The project's checks printed ``19 passed, 1 failed``, the one
+being ``signoff-command``, which counts anything short of SIGNOFF PASS as
+failed; the views check passed after the sign-off.
 
 What stays open
 ---------------

@@ -70,3 +70,4 @@ b22_clean_signoff,ad83f53,ECO round 2 with antenna repair,,,,,0,1562042,95699
 b22_clean_signoff,ad83f53,final report (extracted; clk skew 0.514 ns),0.170,0.000,0.047,,0,1766024,119671
 b22_clean_signoff,ad83f53,sign-off (SIGNOFF OPEN: routing top layer only),0.173,0.000,0.047,,0,1562042,95699
 release_1.0,5e5e53f,release run on b22's database (SIGNOFF FAIL: routing top layer only),0.173,0.000,0.047,,0,1562042,95699
+b23_release_rebuild,5e5e53f,sign-off (SIGNOFF OPEN: routing top layer only; database equal to b22's),0.173,0.000,0.047,,0,1562042,95699

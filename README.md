@@ -136,7 +136,12 @@ the GDS 5e5e53f leaves unchanged; `signoff run signoff/fieldfare.toml
 --release` ran on 5e5e53f with that database and gave
 `SIGNOFF FAIL fieldfare (not signed off): 29 passed; failed: routing;
 not applicable: frozen, rebuilt, levels, faults`, the routing check's
-top layer being the tool row that the whole run leaves open. The record is
+top layer being the tool row that the whole run leaves open. Run b23,
+`make signoff` on 5e5e53f itself from an empty build folder, rebuilt
+every stage's database byte for byte equal to b22's, and views equal to
+release 1.0's but for the dates in the GDS and SPEF headers; its whole
+sign-off gave the same SIGNOFF OPEN verdict, 5 hours 42 minutes from the
+empty build folder, at low priority beside the release run and a CI run. The record is
 `runs/release_1.0.rst`.
 
 To build it: `git checkout 5e5e53f`, then `make signoff` from an empty
