@@ -161,6 +161,14 @@ check-floorplan-selftest: $(DPLACE_DB)
 
 ci-flow: place ci-checks check-floorplan check-floorplan-selftest
 
+# Instances, flops and cell area of each unit of the plan, each unit mapped
+# alone, for every mapping named (specification, Area account)
+ACCOUNT_MAPPINGS ?= release10 area area_bk
+.PHONY: account
+account: $(SRAM_LIB)
+	python3 scripts/unit_account.py $(foreach mapping,$(ACCOUNT_MAPPINGS),--mapping $(mapping)) \
+	  --sram-lib $(SRAM_LIB) --out build/account
+
 # Picture of the placed design
 image: $(DPLACE_DB)
 	$(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1

@@ -4,6 +4,11 @@
 # the checks that run beside it. Detailed routing takes most of the run and
 # scales with them.
 set thread_count 12
+# A trial beside other runs may pin another count with FLOW_THREADS; every
+# recorded run uses 12, and a run repeats exactly only at the same count.
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+  set thread_count $::env(FLOW_THREADS)
+}
 set_thread_count $thread_count
 
 # Fast corner views. The SRAM's fast Liberty has the same A_DOUT limit written

@@ -2,6 +2,11 @@
 
 set design_top fieldfare_chip
 set thread_count 12
+# A trial beside other runs may pin another count with FLOW_THREADS; every
+# recorded run uses 12, and a run repeats exactly only at the same count.
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+  set thread_count $::env(FLOW_THREADS)
+}
 
 # Kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -28,6 +33,35 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
+
+# ABC's delay target for the mapping, in ps: the period less what the mapped
+# logic does not see. The scan flop's clock-to-Q (about 0.45 ns at 0.17 ns
+# clock slew and a 0.04 pF load) and its setup through the scan multiplexer
+# (about 0.25 ns), both from the slow Liberty; the setup uncertainty; OCV,
+# 5% of the period (derate 1.05 late and 0.95 early, constraints/clocks.tcl);
+# and the SRAM clock pins' lead of up to 0.6 ns over their registers
+# (specification, Floorplan), which shortens the paths into the SRAMs.
+set abc_flop_overhead_ps 700
+set abc_uncertainty_ps 250
+set abc_ocv_ps [expr {round(0.05 * $clock_period_ps)}]
+set abc_sram_lead_ps 600
+set abc_delay_target_ps [expr {$clock_period_ps - $abc_flop_overhead_ps - $abc_uncertainty_ps \
+  - $abc_ocv_ps - $abc_sram_lead_ps}]
+
+# Mappings by name: the adder form that Yosys gives its carry-lookahead
+# units ($lcu), and ABC's script, where @D@ stands for the delay target.
+# "release10" is release 1.0's mapping: Kogge-Stone adders everywhere and the
+# platform's abc_area.script, which maps for delay (map -B 0.9, no target),
+# times on the Liberty's 100k wire-load model (-c) and buffers and sizes.
+# "area" maps to the target with area recovery on the cells' own delays, no
+# wire-load model, and leaves buffering and sizing to the placed repairs.
+# "area_bk" is "area" with Yosys's own Brent-Kung carry-lookahead units.
+set synth_mappings {
+  release10 {lcu kogge_stone abc {strash; dch; map -B 0.9; topo; stime -c; buffer -c; upsize -c; dnsize -c}}
+  area      {lcu kogge_stone abc {strash; dch; map -D @D@; topo; stime -p}}
+  area_bk   {lcu brent_kung  abc {strash; dch; map -D @D@; topo; stime -p}}
+}
+set synth_mapping release10
 
 # Scan
 set scan_enable_port scan_en
