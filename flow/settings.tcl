@@ -60,6 +60,8 @@ set synth_mappings {
   release10 {lcu kogge_stone abc {strash; dch; map -B 0.9; topo; stime -c; buffer -c; upsize -c; dnsize -c}}
   area      {lcu kogge_stone abc {strash; dch; map -D @D@; topo; stime -p}}
   area_bk   {lcu brent_kung  abc {strash; dch; map -D @D@; topo; stime -p}}
+  area_bk_sized {lcu brent_kung abc {strash; dch; map -D @D@; topo; buffer -p; upsize -D @D@; dnsize -D @D@; stime -p}}
+  area_ks_sized {lcu kogge_stone abc {strash; dch; map -D @D@; topo; buffer -p; upsize -D @D@; dnsize -D @D@; stime -p}}
 }
 set synth_mapping release10
 
