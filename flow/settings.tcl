@@ -62,6 +62,7 @@ set synth_mappings {
   area_bk   {lcu brent_kung  abc {strash; dch; map -D @D@; topo; stime -p}}
   area_bk_sized {lcu brent_kung abc {strash; dch; map -D @D@; topo; buffer -p; upsize -D @D@; dnsize -D @D@; stime -p}}
   area_ks_sized {lcu kogge_stone abc {strash; dch; map -D @D@; topo; buffer -p; upsize -D @D@; dnsize -D @D@; stime -p}}
+  area_ks_sized_5900 {lcu kogge_stone abc {strash; dch; map -D 5900; topo; buffer -p; upsize -D 5900; dnsize -D 5900; stime -p}}
 }
 set synth_mapping release10
 

@@ -139,7 +139,8 @@ def account(stats, areas):
 
 
 def write_tables(results, out):
-    """CSV of every mapping and an RST list-table for the specification."""
+    """CSV of every mapping, and RST list-tables of instances, flops and area
+    for the specification"""
     with open(os.path.join(out, "units.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["mapping", "unit", "estimate", "instances", "flops", "area_um2"])
@@ -148,47 +149,63 @@ def write_tables(results, out):
                 row = rows[label]
                 writer.writerow([mapping, label, estimate, row["instances"], row["flops"], "%.0f" % row["area"]])
     mappings = list(results)
-    lines = [".. list-table::", "   :header-rows: 1", "", "   * - Unit", "     - Estimate"]
-    for mapping in mappings:
-        lines += ["     - %s instances" % mapping, "     - flops", "     - um2"]
-    total_estimate = 0
-    totals = {mapping: [0, 0, 0.0] for mapping in mappings}
-    for label, _, estimate in PLAN:
-        total_estimate += estimate
-        lines += ["   * - %s" % label, "     - {:,}".format(estimate)]
-        for mapping in mappings:
-            row = results[mapping][0][label]
-            totals[mapping][0] += row["instances"]
-            totals[mapping][1] += row["flops"]
-            totals[mapping][2] += row["area"]
-            lines += ["     - {:,}".format(row["instances"]), "     - {:,}".format(row["flops"]),
-                      "     - {:,.0f}".format(row["area"])]
-    lines += ["   * - Total", "     - {:,}".format(total_estimate)]
-    for mapping in mappings:
-        lines += ["     - {:,}".format(totals[mapping][0]), "     - {:,}".format(totals[mapping][1]),
-                  "     - {:,.0f}".format(totals[mapping][2])]
+    lines = []
+    for figure, title, with_estimate in (("instances", "Instances", True), ("flops", "Flops", False),
+                                         ("area", "Cell area (um2)", False)):
+        lines += [".. list-table:: %s" % title, "   :header-rows: 1", "", "   * - Unit"]
+        if with_estimate:
+            lines.append("     - Estimate")
+        lines += ["     - ``%s``" % mapping for mapping in mappings]
+        totals = {mapping: 0 for mapping in mappings}
+        for label, _, estimate in PLAN:
+            lines.append("   * - %s" % label)
+            if with_estimate:
+                lines.append("     - {:,}".format(estimate))
+            for mapping in mappings:
+                value = results[mapping][0][label][figure]
+                totals[mapping] += value
+                lines.append("     - {:,.0f}".format(value))
+        lines.append("   * - Total")
+        if with_estimate:
+            lines.append("     - {:,}".format(sum(estimate for _, _, estimate in PLAN)))
+        lines += ["     - {:,.0f}".format(totals[mapping]) for mapping in mappings]
+        lines.append("")
     with open(os.path.join(out, "units.rst"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+        handle.write("\n".join(lines))
     for mapping in mappings:
-        print("%-10s %7d instances %6d flops %10.0f um2, %d ABC buffers aside" %
-              (mapping, totals[mapping][0], totals[mapping][1], totals[mapping][2], results[mapping][1]))
+        rows = results[mapping][0].values()
+        print("%-14s %7d instances %6d flops %10.0f um2, %d ABC buffers aside" %
+              (mapping, sum(row["instances"] for row in rows), sum(row["flops"] for row in rows),
+               sum(row["area"] for row in rows), results[mapping][1]))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("--mapping", action="append", required=True, help="a mapping of flow/settings.tcl")
+    parser.add_argument("--mapping", action="append", default=[], help="a mapping of flow/settings.tcl")
+    parser.add_argument("--stat", action="append", default=[], metavar="LABEL=FILE",
+                        help="add the unit_stat.json of an earlier account (another revision) under LABEL")
     parser.add_argument("--sram-lib", required=True, help="the flow's run-time copy of the SRAM's slow Liberty")
     parser.add_argument("--out", default="build/account")
     args = parser.parse_args()
     stdcell_lib = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
     areas = liberty_areas(stdcell_lib)
     out = os.path.abspath(args.out)
+    os.makedirs(out, exist_ok=True)
     results = {}
+    for item in args.stat:
+        label, _, path = item.partition("=")
+        if not path:
+            raise SystemExit("--stat takes LABEL=FILE")
+        with open(path) as handle:
+            text = handle.read()
+        results[label] = account(json.loads(text[text.index("{"):]), areas)
     for mapping in args.mapping:
         out_dir = os.path.join(out, mapping)
         os.makedirs(out_dir, exist_ok=True)
         stats = synthesize(mapping, out_dir, os.path.abspath(args.sram_lib))
         results[mapping] = account(stats, areas)
+    if not results:
+        raise SystemExit("no mapping and no earlier account named")
     write_tables(results, out)
 
 
