@@ -163,7 +163,7 @@ ci-flow: place ci-checks check-floorplan check-floorplan-selftest
 
 # Instances, flops and cell area of each unit of the plan, each unit mapped
 # alone, for every mapping named (specification, Area account)
-ACCOUNT_MAPPINGS ?= release10 area area_bk
+ACCOUNT_MAPPINGS ?= release10 area area_bk area_bk_sized area_ks_sized
 .PHONY: account
 account: $(SRAM_LIB)
 	python3 scripts/unit_account.py $(foreach mapping,$(ACCOUNT_MAPPINGS),--mapping $(mapping)) \

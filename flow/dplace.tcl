@@ -8,8 +8,10 @@ set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
 
-# Size and buffer the paths that miss setup in any timed mode
-repair_timing -setup -repair_tns 100
+# Size and buffer the paths that miss setup in any timed mode. Repair to a
+# 0.05 ns margin, because with none the repair of the area mapping stopped
+# at -0.034 ns on the prune path from tmpl_path's bound to a lane.
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
 
 # Legalize, then stop on any placement fault
 detailed_placement

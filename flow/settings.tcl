@@ -50,21 +50,22 @@ set abc_delay_target_ps [expr {$clock_period_ps - $abc_flop_overhead_ps - $abc_u
 
 # Mappings by name: the adder form that Yosys gives its carry-lookahead
 # units ($lcu), and ABC's script, where @D@ stands for the delay target.
-# "release10" is release 1.0's mapping: Kogge-Stone adders everywhere and the
-# platform's abc_area.script, which maps for delay (map -B 0.9, no target),
-# times on the Liberty's 100k wire-load model (-c) and buffers and sizes.
-# "area" maps to the target with area recovery on the cells' own delays, no
-# wire-load model, and leaves buffering and sizing to the placed repairs.
-# "area_bk" is "area" with Yosys's own Brent-Kung carry-lookahead units.
+# Release 1.0's mapping (release10) is Kogge-Stone adders everywhere and the
+# platform's abc_area.script, which maps for delay (map -B 0.9, no target)
+# and buffers and sizes on the Liberty's 100k wire-load model (-c). The
+# others map to the delay target with area recovery and time on the cells'
+# own loads. The "_sized" ones then buffer and size in ABC to the target;
+# flow/scan.tcl removes ABC's buffers before placement, so only the sizing
+# stays. Brent-Kung adders (_bk) and mappings left unsized missed the placed
+# timing (specification, Area account); area_ks_sized is the flow's.
 set synth_mappings {
-  release10 {lcu kogge_stone abc {strash; dch; map -B 0.9; topo; stime -c; buffer -c; upsize -c; dnsize -c}}
-  area      {lcu kogge_stone abc {strash; dch; map -D @D@; topo; stime -p}}
-  area_bk   {lcu brent_kung  abc {strash; dch; map -D @D@; topo; stime -p}}
-  area_bk_sized {lcu brent_kung abc {strash; dch; map -D @D@; topo; buffer -p; upsize -D @D@; dnsize -D @D@; stime -p}}
+  release10     {lcu kogge_stone abc {strash; dch; map -B 0.9; topo; stime -c; buffer -c; upsize -c; dnsize -c}}
+  area          {lcu kogge_stone abc {strash; dch; map -D @D@; topo; stime -p}}
+  area_bk       {lcu brent_kung  abc {strash; dch; map -D @D@; topo; stime -p}}
+  area_bk_sized {lcu brent_kung  abc {strash; dch; map -D @D@; topo; buffer -p; upsize -D @D@; dnsize -D @D@; stime -p}}
   area_ks_sized {lcu kogge_stone abc {strash; dch; map -D @D@; topo; buffer -p; upsize -D @D@; dnsize -D @D@; stime -p}}
-  area_ks_sized_5900 {lcu kogge_stone abc {strash; dch; map -D 5900; topo; buffer -p; upsize -D 5900; dnsize -D 5900; stime -p}}
 }
-set synth_mapping release10
+set synth_mapping area_ks_sized
 
 # Scan
 set scan_enable_port scan_en
