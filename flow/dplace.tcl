@@ -16,6 +16,13 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.05
 # Legalize, then stop on any placement fault
 detailed_placement
 optimize_mirroring
+
+# Repair again on the legal positions and legalize what moved. Legalization
+# had lengthened the repaired paths from -0.040 to -0.302 ns on the 78-step
+# core (trial run g1).
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+detailed_placement
 check_placement -verbose
 
 # Count the placed cells
