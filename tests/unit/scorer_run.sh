@@ -31,9 +31,19 @@ compile() {
   }
 }
 
+# Waive SYNCASYNCNET on the scorer's reset port alone (rtl/scorer.sv line
+# 7). Verilator counts the reset's use in the immediate assertions' guards as
+# a synchronous use of a net that the registers take as an asynchronous
+# reset, and assertions are not synthesized.
+config=$build/waivers.vlt
+cat > "$config" <<VLT
+\`verilator_config
+lint_off -rule SYNCASYNCNET -file "$root/rtl/scorer.sv" -lines 7
+VLT
+
 # Lint the units with every warning
 echo "scorer_run: lint at LANES=$lanes"
-verilator --lint-only -Wall -GLANES="$lanes" --top-module scorer $rtl
+verilator --lint-only -Wall -GLANES="$lanes" --top-module scorer "$config" $rtl
 verilator --lint-only -Wall --top-module refine "$root/rtl/refine.sv"
 
 # Elaborate in Icarus too, which the four-state simulations use
