@@ -7,7 +7,8 @@ timing, area and power budgets. Each fault below was shown with a failing
 case. The plan and the specification were changed for every fault except
 R9, where the reason for keeping the limits is given. A second round over
 the specification added the cases S1 to S6, and a later review of the
-landed design and its runs the cases L1 to L5.
+landed design and its runs the cases L1 to L5. The outline of release 1.1
+was reviewed in the cases O1 to O9.
 
 The last column names the check that covers each row. Bench runs are
 selected with ``+test=NAME`` and take their cases from ``tests/cases`` (a
@@ -332,3 +333,227 @@ Later review
        keeps its account of why the count is above the estimate.
      - The sign-off's size check (cells, buffers and ties aside) and the
        clean run's record
+
+Outline review for release 1.1
+-------------------------------
+
+Release 1.1 proposes a core of 78 grid steps (2,358.72 um square, die
+3,084.48 um square) in place of release 1.0's 79 steps (2,388.96 um and
+3,114.72 um), after the area recovery in synthesis took the cell area after
+scan replacement from 1,266,558 um2 to 1,170,723 um2. The pad order, the
+corner clock pad, the five SRAM strips with their 120 um channels, the
+power grid and the six core supply pads per rail stay. Each corridor beside
+the strips narrows from 407.6 um to 392.5 um and the centre band from
+1,172.3 um to 1,142.0 um, so the standard cells lose 143,570 um2, 3.6% of
+the core outside the SRAMs and their halos.
+
+The cases were worked on run b24, which builds the 78-step outline
+from the recovered netlist up to the repair on global routes, against run
+b22 and release 1.0's placement (equal to run b22's in cell area and
+timing). Two measures were added to the runs' own reports. Each placed
+database was routed globally with the flow's layers and adjustments,
+before the clock tree and without repair, leaving out the unbuffered clock
+nets of more than 1,000 pins, and the wires were counted where they cross
+each corridor, the channels and the top of the centre band, against the
+tracks that the router's resource report leaves on each layer. The static
+drop was solved with the grid session of the project's IR check
+(``scripts/check_ir.tcl``) on both placed databases, with the same power
+spread over the standard cells by area and over the ten SRAMs equally, so
+that the ratio of the two outlines scales run b22's measured drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - Sixteen pads a side on the 3,084.48 um die. Between the 180 um
+       corners each pad row is 2,444 um long (2,474 um before) and holds
+       1,280 um of 80 um pad cells. In run b24's floorplan the pads sit at
+       148.00 um pitch (150.00 um before), 68 um from one corner and 76 um
+       from the other, and 1,164 um of I/O filler closes every gap (68 um
+       as cells of 50, 10, 5, 2 and 1 um), so the supply rails of the pad
+       ring stay continuous. Each 70 um bond pad lies 5 um outside its cell
+       and 65 um inside the die edge, with its 70 x 5 um bridge on Metal2
+       to TopMetal2 (64 of 64). The passivation openings of the kit's bond
+       pad are 65.7 um square and 82.3 um apart, against a space of 8.4 um
+       (Pad.bR) and a width of 30 to 150 um (Pad.aR, Pad.a1). The distance
+       to the seal ring (Pad.d, Pad.dR) depends only on the die edge and
+       does not change.
+     - None
+     - No fault. The floorplan check passes on run b24's placement, with 16
+       pads on each side in the pin table's order, every pad facing out.
+     - Run b24, floorplan database and ``scripts/check_floorplan.py``,
+       the DRC of ``make signoff`` (pad and seal-ring rules)
+   * - O2
+     - Template words leave channels N and S through their ends and run
+       along the corridors to the centre band, the BIST buses take the same
+       way to the collars of all ten SRAMs, and the ROI words and the
+       128-bit window run under the ROI strip. The SRAMs block Metal1 to
+       Metal4, so every vertical wire between a channel and the band passes
+       in a corridor, which keeps 913 derated vertical tracks across its
+       width instead of 947. On the placed databases the busiest corridor
+       crossing is the west corridor beside the ROI strip, 345 wires
+       (37.8%) against 243 (25.7%) for release 1.0. Beside ``u_tmpl2`` and
+       ``u_tmpl3`` the corridors carry 229 and 253 wires (25.1% and 27.7%)
+       against 105 and 192. The channel ends carry at most 202 of 379
+       tracks (53.4%) against 194 (51.3%), and the top 150 um of the centre
+       band 216 and 256 of 468 tracks (46.2% and 54.8%) against 256 and
+       256. Neither placement overflows.
+     - None
+     - No fault. Run b24's own global route, after the tree, the hold
+       repair and 2,702 diodes at the SRAM pins, has no overflow on any
+       layer (Metal2 34.5%, Metal3 33.1%, Metal4 15.5% and Metal5 14.0% of
+       the derated resources, 8,036,870 um of wire on 83,684 nets), as run
+       b22's had none. No congestion report was written, because the
+       router writes one only for overflow.
+     - Run b24, global route log and report (overflow 0), the global
+       and detailed routing of ``make signoff``
+   * - O3
+     - clk from the south-west corner pad on run b24's tree. The trunk runs
+       from the pad (x 428 um) up the west corridor at x 549 um to taps at
+       y 638, 1,465 and 2,447 um, 2,248 um to the north tap against 2,295
+       um at 79 steps. The north stretch of 982 um no longer exceeds twice
+       the buffer distance of 500 um, so the trunk has 4 repeaters instead
+       of 5. After balancing on placement estimates clk reads 2.784 ns of
+       insertion and 0.425 ns of skew over 10,400 sinks (run b21, the same
+       flow on release 1.0, 2.786 and 0.472 ns), and 2.773 and 0.487 ns on
+       the global routes of the routing stage (run b21, 2.893 and 0.576
+       ns). ``scripts/check_clock.py`` runs on the tree stage's database
+       but times it on placement estimates, which read the long trunk and
+       root wires slow (run b15). There it reads 3.117 ns and 0.616 ns and
+       fails on skew between two ``u_image`` registers. No database of
+       release 1.0 at that stage is kept to compare with.
+     - None
+     - No fault at the stages that the trial reaches. The check decides on
+       the routed database with its parasitics, after the clock trim,
+       which took run b22 from 0.729 ns to 0.514 ns.
+     - Run b24, tree stage and global route reports,
+       ``scripts/check_clock.py`` under ``make signoff``
+   * - O4
+     - Static drop at 1.25 times the workload from the same six pads per
+       rail. ``scripts/check_ir.py`` cannot run on run b24 at any of its
+       stages, because it needs the routed database, its SPEF, the final
+       netlist and a VCD of the self-test on that netlist. Scaling run
+       b22's drop down for the shorter straps would understate it,
+       because the same power on less core raises the current density, and
+       the drop of a grid fed at its edge goes with the current density
+       times the square of its size, which stays the same. With the same 80.5 mW
+       (1.25 times run b22's 64.4 mW, 3.75 mW in the SRAMs) the grid gives
+       VDD 0.393% and VSS 0.295% at 78 steps against 0.411% and 0.277% at
+       79 steps. With 162 mW of self-test (90 mW in the SRAMs) it gives
+       0.786% and 0.515% against 0.768% and 0.481%. These spreads read 4%
+       to 13% under run b22's measured figures.
+     - None
+     - No fault. Scaled by those ratios, run b22's 0.459% (VDD) and 0.319%
+       (VSS) at 1.25 times the workload become about 0.44% and 0.34%, and
+       its self-test drops of 0.796% and 0.509% about 0.81% and 0.55%, all
+       under 2%. The VSS drop rises by about 7%, so the margin rests on the
+       recovered netlist's own power, which is not known before its
+       sign-off run.
+     - ``make signoff``, the sign-off's static drop on the workload (1.6%)
+       and ``scripts/check_ir.py`` on the self-test (2%)
+   * - O5
+     - Placed setup of the recovered netlist at 78 steps. In run b24's first
+       placement the setup repair began at -2.098 ns over 656 endpoints
+       (-1.233 ns over 525 for the same netlist and flow at 79 steps) and
+       ended at +0.015 ns, and legalization then left -0.302 ns and
+       -0.856 ns of TNS in func, capture and bist, at five scorer
+       endpoints (``job_scale[34]``, ``[26]`` and ``[30]`` and two
+       multiplier registers). The worst path carried 17 ``sg13g2_buf_1``
+       of the repair within 20 um, 1.9 ns of delay, to an endpoint that
+       has +2.01 ns of slack at 79 steps. That misses the bar of the area
+       recovery, release 1.0's -0.031 ns (specification, Area account).
+     - High
+     - Commit 95872b7 repairs setup again after legalization and
+       legalizes the changes. Run b24 then placed at -0.015 ns with
+       -0.015 ns of TNS in func, capture and bist, inside that bar. A
+       second repair on the first placement, with the repair's 55 buffers
+       taken out, reached only -0.104 ns, so the margin rests on this one
+       placement. Global placement took 534 s against 362 s at 79 steps,
+       and the placement stage 186 s against 111 s.
+     - Run b24, placement report and timing summaries, placed timing
+       under ``make signoff`` against release 1.0's
+   * - O6
+     - Setup at the end of the trial. After the repair on global routes
+       run b24 reads -0.268 ns and -2.289 ns of TNS in func, capture and
+       bist at the slow corner, against run b22's -0.027 ns and -0.130 ns
+       at the same stage, and hold -0.031 ns against -0.002 ns. The worst
+       endpoints are ``A_DOUT`` registers of ``u_tmpl4`` (-0.33 ns on a
+       second measure of the same database, with the SRAM's ``A_CLK`` at
+       2.73 ns and its register's clock no later than the SRAM's) and
+       multiplier registers of the scorer. The collar geometry of channel
+       S does not change with the outline, so the cause is not shown. Run
+       b22 gained 0.38 ns from these estimates to its extracted routes,
+       but a start 0.24 ns worse can need more than the flow's two ECO
+       rounds.
+     - Medium
+     - None yet. The outline is taken only after a run of it through
+       detailed routing and the ECO rounds gives setup and hold no worse
+       than run b22's at each stage (+0.357 ns extracted out of detailed
+       routing), with the ``A_DOUT`` registers of ``u_tmpl4`` and
+       ``u_tmpl5`` seen to keep the SRAM clock's lead.
+     - The route repair report of run b24, and a run of the outline
+       through detailed routing, then ``make signoff``
+   * - O7
+     - Routed utilization at 78 steps, 53% within 2 points. Run b24 places
+       1,288,269 um2 (50.14%), reads 53.21% at global routing and 53.40%
+       (1,469,646 um2) after the repair on global routes. Run b22 grew
+       1.0112 times from that stage to the routed design, which gives
+       about 53.7%. The band holds up to a routed cell area of 1,558,934
+       um2, 6.1% above run b24's last figure. The same netlist would give
+       about 52.3% at 79 steps and 55.1% at 77, so 78 steps is nearest
+       53%. The specification's derivation rounds the core up to the next
+       grid step. The recovered netlist grew 1.1004 times to placement
+       (1.0788 for release 1.0), and with run b22's later growth the core
+       for exactly 53% is 2,368.7 um, 78.3 steps, which that rule would
+       round to 79.
+     - None
+     - No fault against the check's band. The specification states that
+       the grid step nearest 53% is taken (see O9).
+     - ``scripts/check_utilization.py`` on run b24's global route database,
+       and on the routed design under ``make signoff``
+   * - O8
+     - Hold cells, pad-to-register paths and the clock pad's trunk on run
+       b24. Hold repair added 240 hold cells, 3,919 um2 of 1,413,897 um2
+       (0.28%, by ``scripts/check_hold_cells.py``), and the repair on
+       global routes took them to 0.78%, against run b22's 1.04% at the end
+       and the limit of 8%. The pads move by at most 32 um along a side
+       (``pix_data[7]`` is 2,220 um from ``pix_clk`` instead of 2,250 um),
+       and the clock pad by 2 um. On the hold stage's database, timed on
+       global routes, the pixel inputs hold by 0.97 ns at the slow corner
+       and 1.35 ns at the fast corner and meet setup by 8.87 ns.
+       ``jtag_tdo`` meets setup by 48.95 ns and hold by 1.94 ns,
+       ``spi_miso`` meets setup by 4.93 ns, and the status outputs hold by
+       2.23 ns.
+     - None
+     - No fault.
+     - Run b24, hold report and ``scripts/check_hold_cells.py``,
+       sign-off setup and hold of every port under ``make signoff``
+   * - O9
+     - The outline's figures stand in the specification (section
+       Floorplan, with 79 steps from a growth of 1.20, the 3,114.72 um die,
+       bond pads at 150 um pitch, and corridors of about 365 um where the
+       79-step layout has 407.6 um), in the integration notes (die and bond
+       pads), in the pin list (every bond pad centre moves, by up to 32 um
+       along a side, and the north and east rows by 30.24 um across), in
+       the README's table of targets and in the settings' comment on the
+       frozen outline. The ``die_area_um2`` goal of the locked limits
+       allows 9,701,500 um2, which the 9,514,017 um2 die passes with 2% to
+       spare, so a return to 79 steps would go unseen.
+     - Low
+     - When the outline is taken, the specification derives 78 steps from
+       the recovered netlist's measured growth and the step nearest 53%,
+       the pin list is generated again from the new final database, and
+       the integration notes and the README give the new die and the
+       148 um pitch. The goal stands in the locked limits, which the
+       project does not change, so the floorplan check, which holds the
+       routed estimate to 53% within 2 points, is what catches a larger
+       core. The package's bonding diagram follows the new pad
+       positions.
+     - The sign-off's goals check, ``scripts/pin_list.py`` on the final
+       database, and the floorplan check that reads the specification

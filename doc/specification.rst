@@ -419,6 +419,561 @@ functional access in the two cycles before and after. March C- takes
 10 x 512 accesses, 5,120 cycles, and the run with its entry and exit takes
 under 5,200 of the 10,000 cycles allowed.
 
+Area account
+------------
+
+The plan's estimates add up to 35,000 instances, and release 1.0 placed
+72,046 standard cells after scan replacement with 1,266,558 um2 of cell
+area. ``make account`` finds where the difference lies. It synthesizes the
+RTL with ``flow/synth.tcl`` as the flow does, but keeps each unit of the
+plan as its own level, so that each instance is mapped alone. For each unit
+it counts the instances (ABC's buffers aside, because ``flow/scan.tcl``
+removes them before placement), the flops and the cell area with every
+flop at the area of its scan twin. Mapped alone, the units come to more
+instances than the flat synthesis, which optimizes across their
+boundaries (14% more with release 1.0's mapping, 3% with the flow's), so
+the flat figures follow the tables.
+
+Release 1.0 mapped with the platform's ABC script: ``map -B 0.9`` with no
+delay target, then buffering and sizing timed on the Liberty's 100k
+wire-load model, on which ABC's ``stime`` reported 741,039 ps. Yosys
+substitutes its ``-D`` target only in its own scripts, so the 8,333 ps that
+the flow passed never reached the mapping. The flow now writes ABC's script
+itself, with a delay target of 6,366 ps. That is the period less 700 ps for
+the scan flop's clock-to-Q and setup (about 0.45 ns and 0.25 ns in the slow
+Liberty), 250 ps of setup uncertainty, 417 ps of OCV (5% of the period) and
+the SRAM clocks' lead of up to 600 ps. The mappings tried are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Mapping
+     - Adders
+     - ABC after ``strash; dch``
+   * - ``release10``
+     - Kogge-Stone
+     - ``map -B 0.9``, buffering and sizing on the 100k wire-load model
+   * - ``area``
+     - Kogge-Stone
+     - ``map -D 6366`` with area recovery, no buffering or sizing
+   * - ``area_bk``
+     - Brent-Kung
+     - as ``area``
+   * - ``area_bk_sized``
+     - Brent-Kung
+     - as ``area``, then ``buffer -p``, ``upsize`` and ``dnsize`` to the
+       target on the cells' own loads
+   * - ``area_ks_sized``
+     - Kogge-Stone
+     - as ``area_bk_sized``
+
+Sizing does not change the instance count, so the two sized mappings have
+the instances of their unsized twins. Flops are the same in every mapping.
+
+.. list-table:: Instances
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - ``release10``
+     - ``area``, ``area_ks_sized``
+     - ``area_bk``, ``area_bk_sized``
+     - scorer widths
+     - template statistics read
+   * - corr_lane x 16
+     - 10,400
+     - 21,435
+     - 16,602
+     - 13,627
+     - 16,635
+     - 16,681
+   * - win_stats
+     - 5,600
+     - 3,549
+     - 3,062
+     - 2,675
+     - 3,055
+     - 3,058
+   * - image_path
+     - 2,100
+     - 3,681
+     - 3,003
+     - 3,006
+     - 3,003
+     - 3,003
+   * - tmpl_path
+     - 600
+     - 1,327
+     - 1,225
+     - 1,115
+     - 1,225
+     - 1,225
+   * - tmpl_stats
+     - 2,400
+     - 8,315
+     - 6,343
+     - 6,343
+     - 6,343
+     - 3,905
+   * - scorer
+     - 7,000
+     - 31,168
+     - 26,989
+     - 26,413
+     - 26,726
+     - 26,921
+   * - refine
+     - 800
+     - 1,788
+     - 1,519
+     - 1,377
+     - 1,519
+     - 1,519
+   * - search_ctrl
+     - 600
+     - 2,066
+     - 1,948
+     - 1,940
+     - 1,948
+     - 1,948
+   * - spi_slave, reg_file
+     - 1,200
+     - 2,936
+     - 2,439
+     - 2,502
+     - 2,439
+     - 2,439
+   * - pix_capture
+     - 500
+     - 1,344
+     - 1,020
+     - 1,032
+     - 1,020
+     - 1,020
+   * - sram collars x 10
+     - 2,700
+     - 2,270
+     - 1,530
+     - 1,530
+     - 1,530
+     - 1,530
+   * - mbist_ctrl
+     - 300
+     - 260
+     - 228
+     - 226
+     - 228
+     - 228
+   * - jtag_tap
+     - 500
+     - 663
+     - 550
+     - 550
+     - 550
+     - 550
+   * - misc
+     - 300
+     - 1,534
+     - 912
+     - 910
+     - 912
+     - 912
+   * - Total
+     - 35,000
+     - 82,336
+     - 67,370
+     - 63,246
+     - 67,133
+     - 64,939
+
+.. list-table:: Flops
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0 RTL
+     - scorer widths
+   * - corr_lane x 16
+     - 1,616
+     - 1,616
+   * - win_stats
+     - 878
+     - 878
+   * - image_path
+     - 1,078
+     - 1,078
+   * - tmpl_path
+     - 275
+     - 275
+   * - tmpl_stats
+     - 1,408
+     - 1,408
+   * - scorer
+     - 2,989
+     - 2,954
+   * - refine
+     - 182
+     - 182
+   * - search_ctrl
+     - 339
+     - 339
+   * - spi_slave, reg_file
+     - 544
+     - 544
+   * - pix_capture
+     - 333
+     - 333
+   * - sram collars x 10
+     - 740
+     - 740
+   * - mbist_ctrl
+     - 62
+     - 62
+   * - jtag_tap
+     - 136
+     - 136
+   * - misc
+     - 166
+     - 166
+   * - Total
+     - 10,746
+     - 10,711
+
+.. list-table:: Cell area after scan replacement (um2)
+   :header-rows: 1
+
+   * - Unit
+     - ``release10``
+     - ``area``
+     - ``area_bk``
+     - ``area_bk_sized``
+     - ``area_ks_sized``
+     - scorer widths
+     - template statistics read
+   * - corr_lane x 16
+     - 274,598
+     - 239,861
+     - 220,206
+     - 220,013
+     - 239,756
+     - 239,693
+     - 239,985
+   * - win_stats
+     - 78,770
+     - 75,079
+     - 72,629
+     - 72,622
+     - 75,075
+     - 75,030
+     - 74,950
+   * - image_path
+     - 89,528
+     - 89,858
+     - 89,878
+     - 88,920
+     - 88,900
+     - 88,900
+     - 88,900
+   * - tmpl_path
+     - 26,296
+     - 25,312
+     - 24,568
+     - 24,543
+     - 25,290
+     - 25,290
+     - 25,290
+   * - tmpl_stats
+     - 144,656
+     - 132,729
+     - 132,729
+     - 132,729
+     - 132,729
+     - 132,729
+     - 116,700
+   * - scorer
+     - 436,110
+     - 401,266
+     - 397,221
+     - 395,996
+     - 400,049
+     - 395,591
+     - 395,861
+   * - refine
+     - 25,318
+     - 22,841
+     - 22,004
+     - 21,948
+     - 22,819
+     - 22,819
+     - 22,819
+   * - search_ctrl
+     - 36,354
+     - 35,341
+     - 35,240
+     - 35,169
+     - 35,269
+     - 35,269
+     - 35,269
+   * - spi_slave, reg_file
+     - 53,816
+     - 50,630
+     - 50,823
+     - 50,716
+     - 50,514
+     - 50,514
+     - 50,514
+   * - pix_capture
+     - 29,714
+     - 28,889
+     - 29,019
+     - 28,675
+     - 28,546
+     - 28,546
+     - 28,546
+   * - sram collars x 10
+     - 60,311
+     - 54,251
+     - 54,251
+     - 54,251
+     - 54,251
+     - 54,251
+     - 54,251
+   * - mbist_ctrl
+     - 5,634
+     - 5,349
+     - 5,303
+     - 5,303
+     - 5,347
+     - 5,347
+     - 5,347
+   * - jtag_tap
+     - 12,959
+     - 12,341
+     - 12,341
+     - 12,341
+     - 12,341
+     - 12,341
+     - 12,341
+   * - misc
+     - 21,537
+     - 18,151
+     - 18,139
+     - 18,015
+     - 18,028
+     - 18,028
+     - 18,028
+   * - Total
+     - 1,295,601
+     - 1,191,898
+     - 1,164,351
+     - 1,161,241
+     - 1,188,914
+     - 1,184,348
+     - 1,168,801
+
+The flat synthesis, which the flow places, gives these figures after scan
+replacement (``flow/scan.tcl``) and after detailed placement with setup at
+the slow corner, with scan flops, clock gates, OCV and uncertainty (run
+r10). Func, capture and bist give the same worst slack in every trial. All
+trials ran on release 1.0's 79-step core with the placement script of
+release 1.0, except the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 13 12 13 14 14
+
+   * - Mapping
+     - Cells
+     - um2
+     - Placed cells
+     - Placed um2
+     - WNS (ns)
+     - TNS (ns)
+   * - ``release10``
+     - 72,046
+     - 1,266,558
+     - 84,307
+     - 1,366,376
+     - -0.031
+     - -0.031
+   * - ``area``
+     - 65,106
+     - 1,173,570
+     - 78,589
+     - 1,287,115
+     - -1.231
+     - -264.845
+   * - ``area_bk``
+     - 61,718
+     - 1,152,264
+     - 75,579
+     - 1,273,076
+     - -1.764
+     - -830.929
+   * - ``area_bk_sized``
+     - 61,718
+     - 1,149,364
+     - 75,913
+     - 1,272,642
+     - -2.012
+     - -960.509
+   * - ``area_ks_sized``
+     - 65,106
+     - 1,170,723
+     - 78,978
+     - 1,289,240
+     - -0.034
+     - -0.034
+   * - ``area_ks_sized``, 78-step core, placement repaired twice
+     - 65,106
+     - 1,170,723
+     - 78,815
+     - 1,288,269
+     - -0.015
+     - -0.015
+
+Left unsized, the area mappings leave drivers at the smallest size and
+gates that have no larger size in the library (``nand3b``, for one) on the
+critical paths, and the placement's setup repair stalls on them. For
+``area`` it stopped at -0.738 ns, and a trial with 20,000 passes allowed
+still stood at -0.741 ns after 900 iterations, when it was stopped. Brent-Kung adders
+slow the scorer's threshold path, from ``job_tmpl`` through the template
+statistics and the job variance to ``thr_value``, beyond what the repair
+can recover, sized or not. ``area_ks_sized`` keeps the Kogge-Stone adders,
+buffers and sizes in ABC to the target (``stime`` 5,527 ps), and places
+within 3 ps of release 1.0. A second trial at a 5,900 ps target gave the
+same netlist byte for byte. With the setup repair aimed at a 0.05 ns margin
+the same placement reaches +0.002 ns, and on the 78-step core of the new
+outline a second repair after legalization recovers what legalization
+costs (-0.302 ns to -0.015 ns). ``area_ks_sized`` is the flow's mapping.
+
+Units above their estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counts below are those of ``area_ks_sized``, the flow's mapping, on
+release 1.0's RTL unless another is named. ``win_stats``, the SRAM collars, ``mbist_ctrl`` and
+``jtag_tap`` stay within a quarter of their estimates. No unit holds a
+register that serves only debug or test.
+
+``corr_lane`` x 16 (16,602 against 10,400)
+   Each lane holds 101 flops: the 16-bit product register, the 26-bit
+   accumulator, the 26-bit snapshot with its live bit, a 27-bit copy of
+   the threshold with its armed bit, and pass state. The plan left out the
+   product register and the threshold copy (43 flops a lane), and the
+   prune compare is a 28-bit sum of the accumulator and the signed bound
+   compared with the threshold. The threshold copy must stay, because the
+   scorer writes the next pass's thresholds while the lanes prune with the
+   current ones. Release 1.0's delay mapping gave 21,435.
+
+``image_path`` (3,003 against 2,100)
+   The two row buffers hold seven 64-bit words each (896 flops) and the
+   window register 136 bits. Every row-buffer bit selects between a new
+   word and the byte shift, and every window bit between the two buffers,
+   so about 1,030 two-way multiplexers make up most of the other cells.
+   Seven words is the least that holds LANES + 31 pixels from any start
+   within a word.
+
+``tmpl_path`` (1,225 against 600)
+   The template word is held twice, in a prefetch register and in the
+   serializer. The remaining template sum for pruning takes 109 flops (the
+   pass's pixel sum as fetched and as used, the running remainder and
+   255 x R in two 27-bit copies for the lane fan-out) with a 19-bit and a
+   27-bit subtractor, which the plan's description leaves out.
+
+``tmpl_stats`` (6,343 against 2,400)
+   The storage is exactly the planned 32 x 44 bits behind one clock gate
+   per entry. Three 32-way read ports (two of 44 bits for the scorer and
+   one of 18 bits for ``tmpl_path``) take the other 4,900 cells, about 46
+   cells a read bit.
+
+``scorer`` (26,989 against 7,000)
+   The Booth multiplier alone maps to about 10,600 cells with 460 flops,
+   because each of its 13 radix-8 digits selects a 39-bit multiple in
+   redundant binary and twelve redundant-binary adders of up to 74 bits
+   reduce them, in three registered stages. The divider takes about 1,800
+   cells, with a 74-bit subtraction every step for an exact 16-bit
+   quotient of 72-bit operands. The scorer's own logic holds 704 flops of
+   group statistics (which design review case R2 requires), 432 of
+   thresholds for the next pass, 588 in the four threshold slots and 299
+   in the scoring datapath, with three 16-way lane multiplexers, two
+   37-bit operand multiplexers, six 37-bit subtractors and a 74-bit
+   compare. The estimate is below the multiplier alone.
+
+``refine`` (1,519 against 800)
+   Seven 16-bit score registers collect each refinement score whose
+   position and template match the centre or one of its six neighbours,
+   which needs nine small equality compares. The fit itself, with four
+   16-bit comparators and the 17-bit divisor, is what the estimate covered.
+
+``search_ctrl`` (1,948 against 600)
+   Besides the sequencing, the unit holds three pass descriptors (previous,
+   current and next), the 30-bit working range, the refinement centre and
+   angle neighbours, the counters that the result reports (passes, cycles,
+   frames), 37 flops of delay lines that set the fixed latencies, and 16
+   lane-live flops each with its own 7-bit add and compare. The estimate
+   covered the sequencing alone.
+
+``spi_slave``, ``reg_file`` (2,439 against 1,200)
+   Most of the 544 flops are copies that the interface description
+   requires: the 114-bit result set held twice (pending and visible), the
+   ROI origin three times and the search range twice. A hold multiplexer
+   sits in front of nearly every register.
+
+``pix_capture`` (1,020 against 500)
+   The pixel word is held three times (the packer, the word held in
+   ``pix_clk`` for eight pixels and the word register in ``clk`` that
+   writes the ROI buffer), with about 190 hold multiplexers. The ROI
+   origin crossing, the 13-bit column and line counters and the frame
+   checks take the rest.
+
+``misc`` (912 against 300)
+   This row is what ``fieldfare_chip``, ``ncc_core`` and ``search_engine``
+   hold outside the units, with ``status_hold`` and ``reset_sync``. Most of
+   it is the SRAM traffic of ``ncc_core``, which the plan gave to no unit:
+   the selection of the template read data from eight SRAMs, the ROI read
+   selection, 128 flops that register both read words and the address and
+   enable selection for ten SRAMs. The spare cells are placed after
+   synthesis and are not in this count.
+
+Recovery in the RTL
+~~~~~~~~~~~~~~~~~~~
+
+The scorer's threshold slots, job scale and divisor were declared wider than
+the algorithm's values reach. A window's variance vI is at most
+512 x 512 x 255\ :sup:`2`, below 2\ :sup:`34`, and vT is below
+2\ :sup:`36`, so the bound ceil((B + 1) vT vI / 65,536) is below
+2\ :sup:`70` and (B + 1) vT below 2\ :sup:`52`. The slot bound is cut from
+74 to 70 bits, the window variance slot from 36 to 34, the divisor from 72
+to 70 and the job scale from 53 to 52, and the bisection compare reads 72
+product bits (column "scorer widths", scorer line). The numerator, its
+square and the dividend keep their widths, because the host may write
+inconsistent statistics. In the twelve bench runs the scorer's outputs
+equal release 1.0's cycle for cycle. With the flow's mapping the flat
+synthesis gives 65,188 cells and 1,168,746 um2 after scan replacement.
+
+Two other changes were tried and left out, and a third was not tried:
+
+* Reading ``tmpl_stats`` as an AND-OR of the decoded entries instead of a
+  tree of selections (column "template statistics read", on top of the
+  scorer widths) saves 2,194 instances and 15,547 um2 in the account, and
+  1,065 cells and 7,140 um2 in the flat synthesis, under a tenth of a grid
+  step of core. Its text draws a mutant that the bench cannot catch (an
+  entry's energy never reset, while the bench writes every statistic after
+  each reset before it searches), which leaves the mutants check at 25 of
+  30, below its bar of 85%.
+* One 44-bit lane port for the group statistics, shared by the threshold
+  steps and the scoring lane, saves 764 instances, but its select adds a
+  path from the threshold state into ``slot_bound``, and with release 1.0's
+  mapping it placed at -0.303 ns. With the lane register chosen a cycle
+  ahead it placed at -0.596 ns.
+* A clock gate in place of the hold multiplexers of the 704 group
+  statistics flops needs a scan-enable port on the scorer and changes to
+  its unit benches, and was not tried.
+
+The group statistics copies themselves stay, because the last pass of a
+group is scored during the next group's first pass, after ``win_stats``
+has overwritten its results (design review, case R2).
+
 Floorplan
 ---------
 

@@ -71,3 +71,8 @@ b22_clean_signoff,ad83f53,final report (extracted; clk skew 0.514 ns),0.170,0.00
 b22_clean_signoff,ad83f53,sign-off (SIGNOFF OPEN: routing top layer only),0.173,0.000,0.047,,0,1562042,95699
 release_1.0,5e5e53f,release run on b22's database (SIGNOFF FAIL: routing top layer only),0.173,0.000,0.047,,0,1562042,95699
 b23_release_rebuild,5e5e53f,sign-off (SIGNOFF OPEN: routing top layer only; database equal to b22's),0.173,0.000,0.047,,0,1562042,95699
+r10_mapping_trials,5e5e53f,detailed placement (release10: release 1.0 repeated),-0.031,-0.031,,,,1366376,84307
+r10_mapping_trials,6e41525,detailed placement (area),-1.231,-264.845,,,,1287115,78589
+r10_mapping_trials,6e41525,detailed placement (area_bk),-1.764,-830.929,,,,1273076,75579
+r10_mapping_trials,90ac419,detailed placement (area_bk_sized),-2.012,-960.509,,,,1272642,75913
+r10_mapping_trials,90ac419,detailed placement (area_ks_sized),-0.034,-0.034,,,,1289240,78978
