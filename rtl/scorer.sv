@@ -153,11 +153,7 @@ module scorer #(
   logic               result_valid;
   logic [$bits(tag_t)-1:0] result_tag_bits;
   tag_t               result_tag;
-
-  // Every product that the scorer uses is below 2^72, so bits 73 and 72 go unread
-  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [73:0] product;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   booth_mult #(
     .TAG_WIDTH($bits(tag_t))
@@ -180,8 +176,7 @@ module scorer #(
   logic                  thr_epoch;
   logic [4:0]            job_tmpl;
   logic [15:0]           job_best;
-  // (B + 1) * vT, below 2^16 * 2^36
-  logic [51:0]           job_scale;
+  logic [52:0]           job_scale;
   logic [BATCH_BITS-1:0] batch;
   logic [4:0]            round;
   logic [25:0]           round_mask;
@@ -189,12 +184,10 @@ module scorer #(
 
   // Threshold slot registers. The bound register first parks the window
   // energy and the candidate register first holds the window sum and then
-  // the window variance, to avoid a second lane multiplexer. A window's
-  // variance is at most 512 * 512 * 255^2, below 2^34, and vT is below 2^36,
-  // so the bound ceil((B + 1) * vT * vI / 2^16) is below 2^70.
+  // the window variance, to avoid a second lane multiplexer.
   logic [35:0] slot_cross [SLOTS];
-  logic [69:0] slot_bound [SLOTS];
-  logic [33:0] slot_low [SLOTS];
+  logic [73:0] slot_bound [SLOTS];
+  logic [35:0] slot_low [SLOTS];
   logic        slot_none [SLOTS];
 
   // Scoring registers
@@ -211,8 +204,7 @@ module scorer #(
   logic signed [36:0]   score_numerator;
   logic signed [36:0]   score_window_variance;
   logic [71:0]          score_dividend;
-  // vT * vI, below 2^36 * 2^34
-  logic [69:0]          score_divisor;
+  logic [71:0]          score_divisor;
 
   assign tstat_index_a = score_tmpl;
   assign tstat_index_b = job_tmpl;
@@ -298,7 +290,7 @@ module scorer #(
           prepare_multiplier = 37'(slot_low[step_slot]);
         end
         5'd3: begin
-          prepare_multiplicand = 37'(job_scale[51:26]);
+          prepare_multiplicand = 37'(job_scale[52:26]);
           prepare_multiplier = 37'(slot_low[step_slot]);
         end
         default: begin
@@ -361,7 +353,7 @@ module scorer #(
   logic        step_return;
   logic        score_return;
   logic [1:0]  return_slot;
-  logic [69:0] return_bound;
+  logic [73:0] return_bound;
   logic [26:0] return_low;
   logic        step_keep;
   logic [4:0]  return_bit;
@@ -381,9 +373,8 @@ module scorer #(
   assign return_low = slot_low[return_slot][26:0];
   assign step_last = result_tag.round == 5'(LAST_ROUND);
 
-  // Keep the candidate when its score beats the bound, else set the tested
-  // bit. A positive numerator is below 2^36, so its square has no bit above 71.
-  assign step_keep = return_low[26] || (result_tag.positive && (product[71:0] >= 72'(return_bound)));
+  // Keep the candidate when its score beats the bound, else set the tested bit
+  assign step_keep = return_low[26] || (result_tag.positive && ($unsigned(product) >= return_bound));
   assign return_bit = 5'(LAST_ROUND) - result_tag.round;
   assign step_result = step_keep ? return_low : (return_low | (27'd1 << return_bit));
 
@@ -402,8 +393,8 @@ module scorer #(
   // Threshold slots
   always_ff @(posedge clk) begin
     if (step_issue && (round == 5'd0)) begin
-      slot_low[step_slot] <= 34'(step_sum);
-      slot_bound[step_slot] <= 70'(step_energy);
+      slot_low[step_slot] <= 36'(step_sum);
+      slot_bound[step_slot] <= 74'(step_energy);
     end
 
     if (step_return) begin
@@ -412,20 +403,20 @@ module scorer #(
           slot_cross[return_slot] <= product[35:0];
         end
         5'd1: begin
-          slot_low[return_slot] <= step_variance[33:0];
+          slot_low[return_slot] <= step_variance[35:0];
           slot_none[return_slot] <= step_variance[36] || (step_variance == '0);
         end
         // Add the halves into ceil((B + 1) * vT * vI / 2^16), the least
         // num * num that beats the best
         5'd2: begin
-          slot_bound[return_slot] <= 70'(product[59:0]) + 70'd65535;
+          slot_bound[return_slot] <= 74'(product[61:0]) + 74'd65535;
         end
         5'd3: begin
-          slot_bound[return_slot] <= {60'(product[59:0]) + 60'(return_bound[60:26]), return_bound[25:16]};
+          slot_bound[return_slot] <= {64'(product[62:0]) + 64'(return_bound[62:26]), return_bound[25:16]};
           slot_low[return_slot] <= '0;
         end
         default: begin
-          slot_low[return_slot] <= 34'(step_result);
+          slot_low[return_slot] <= 36'(step_result);
         end
       endcase
     end
@@ -465,9 +456,9 @@ module scorer #(
     end
 
     if (job_return && (result_tag.kind == KIND_JOB_VARIANCE)) begin
-      job_scale <= 52'(job_variance[35:0]);
+      job_scale <= 53'(job_variance[35:0]);
     end else if (job_return) begin
-      job_scale <= product[51:0];
+      job_scale <= product[52:0];
     end
   end
 
@@ -577,7 +568,7 @@ module scorer #(
   assign refine_grant = refine_div_request && !divider_busy && !divider_done && (score_state != SCORE_HAND);
   assign divider_start = score_hand || refine_grant;
   assign divider_dividend = score_hand ? score_dividend : 72'(refine_div_dividend);
-  assign divider_divisor = score_hand ? 72'(score_divisor) : 72'(refine_div_divisor);
+  assign divider_divisor = score_hand ? score_divisor : 72'(refine_div_divisor);
 
   seq_divider #(
     .WIDTH        (72),
@@ -668,7 +659,7 @@ module scorer #(
           score_dividend <= product[71:0];
         end
         default: begin
-          score_divisor <= product[69:0];
+          score_divisor <= product[71:0];
         end
       endcase
     end
