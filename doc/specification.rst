@@ -938,41 +938,45 @@ register that serves only debug or test.
 Recovery in the RTL
 ~~~~~~~~~~~~~~~~~~~
 
-The scorer's threshold slots, job scale and divisor were declared wider than
-the algorithm's values reach. A window's variance vI is at most
-512 x 512 x 255\ :sup:`2`, below 2\ :sup:`34`, and vT is below
-2\ :sup:`36`, so the bound ceil((B + 1) vT vI / 65,536) is below
-2\ :sup:`70` and (B + 1) vT below 2\ :sup:`52`. The slot bound is cut from
-74 to 70 bits, the window variance slot from 36 to 34, the divisor from 72
-to 70 and the job scale from 53 to 52, and the bisection compare reads 72
-product bits (column "scorer widths", scorer line). The numerator, its
-square and the dividend keep their widths, because the host may write
-inconsistent statistics. In the twelve bench runs the scorer's outputs
-equal release 1.0's cycle for cycle. With the flow's mapping the flat
-synthesis gives 65,188 cells and 1,168,746 um2 after scan replacement.
+Three changes were tried in the RTL and none is kept:
 
-Two other changes were tried and left out, and a third was not tried:
-
+* The scorer's threshold slots, job scale and divisor were declared wider
+  than the algorithm's values reach. A window's variance vI is at most
+  512 x 512 x 255\ :sup:`2`, below 2\ :sup:`34`, and vT is below
+  2\ :sup:`36`, so the bound ceil((B + 1) vT vI / 65,536) is below
+  2\ :sup:`70` and (B + 1) vT below 2\ :sup:`52`. Cutting the slot bound
+  from 74 to 70 bits, the window variance slot from 36 to 34, the divisor
+  from 72 to 70 and the job scale from 53 to 52 (column "scorer widths",
+  scorer line) passed the bench, with the scorer's outputs equal to
+  release 1.0's cycle for cycle, kept coverage at 99.66% of lines and
+  99.05% of branches and the mutants at 26 of 30. It saves only 35 flops
+  and 1,977 um2 in the flat synthesis (65,188 cells and 1,168,746 um2),
+  and on the 78-step core its netlist placed at -0.479 ns and -12.822 ns
+  of TNS (``score_window_variance``, ``thr_value``), against -0.015 ns for
+  release 1.0's RTL.
 * Reading ``tmpl_stats`` as an AND-OR of the decoded entries instead of a
   tree of selections (column "template statistics read", on top of the
   scorer widths) saves 2,194 instances and 15,547 um2 in the account, and
-  1,065 cells and 7,140 um2 in the flat synthesis, under a tenth of a grid
-  step of core. Its text draws a mutant that the bench cannot catch (an
-  entry's energy never reset, while the bench writes every statistic after
-  each reset before it searches), which leaves the mutants check at 25 of
-  30, below its bar of 85%.
+  1,065 cells and 7,140 um2 in the flat synthesis. On the 79-step core it
+  placed at -0.488 ns and -41.740 ns of TNS (``score_numerator``,
+  ``job_scale``). Its text also draws a mutant that the bench cannot catch
+  (an entry's energy never reset, while the bench writes every statistic
+  after each reset before it searches), which leaves the mutants check at
+  25 of 30, below its bar of 85%.
 * One 44-bit lane port for the group statistics, shared by the threshold
   steps and the scoring lane, saves 764 instances, but its select adds a
-  path from the threshold state into ``slot_bound``, and with release 1.0's
-  mapping it placed at -0.303 ns. With the lane register chosen a cycle
-  ahead it placed at -0.596 ns.
-* A clock gate in place of the hold multiplexers of the 704 group
-  statistics flops needs a scan-enable port on the scorer and changes to
-  its unit benches, and was not tried.
+  path from the threshold state into ``slot_bound``, and with release
+  1.0's mapping it placed at -0.303 ns. With the lane register chosen a
+  cycle ahead it placed at -0.596 ns.
 
-The group statistics copies themselves stay, because the last pass of a
-group is scored during the next group's first pass, after ``win_stats``
-has overwritten its results (design review, case R2).
+A clock gate in place of the hold multiplexers of the 704 group
+statistics flops needs a scan-enable port on the scorer and changes to its
+unit benches, and was not tried. The group statistics copies themselves
+stay, because the last pass of a group is scored during the next group's
+first pass, after ``win_stats`` has overwritten its results (design
+review, case R2). The placed timing of the scorer's paths moves by tenths
+of a nanosecond with small changes of its netlist, so each RTL change is
+judged on its own placement.
 
 Floorplan
 ---------
