@@ -998,6 +998,16 @@ for the core ring on each side, 360 um, rounded up to 12 grid steps
 bond pads at 150 um pitch. The floorplan places this outline whatever a
 later synthesis gives, and reports the utilization that it leaves.
 
+The area recovery (section Area account) was tried on a 78-step core,
+2,358.72 um square in a die of 3,084.48 um square with bond pads at 148 um
+pitch (run b24). Its routed cell area, 1,477,649 um2, grew 1.262 times
+from scan replacement, and with the SRAMs it fills 53.54% of that core and
+would fill 52.19% of the 79-step core, so 78 steps is the whole step
+nearest 53%, and one step of core is 76,092 um2 of routed cell area at
+53%. Setup in that run ended at -0.470 ns, so the outline stays at 79
+steps until a run of the 78-step core closes. The design review's cases
+O1 to O9 give what the smaller outline changes.
+
 The plan's estimate was 32,000 instances, about 0.80 mm2, and a core of
 2,140 um. The scorer alone takes 21,000 to 32,000 cells (depending on how
 ABC maps it) against the 7,000 estimated, and ABC's delay mapping, which
@@ -1006,8 +1016,8 @@ do not bring the count near 32,000: 12 lanes save about 4,400 cells, 6%,
 and need three groups a row, so a full search takes 3,072 passes instead
 of 2,048, a third less throughput. LANES stays at 16.
 
-The ten SRAMs are unrotated, in five strips of two, 1,569 um wide and
-centred, with corridors of about 365 um east and west. From north to south:
+The ten SRAMs are unrotated, in five strips of two, 1,573.76 um wide and
+centred, with corridors of 407.6 um east and west. From north to south:
 
 .. list-table::
    :header-rows: 1

@@ -76,3 +76,12 @@ r10_mapping_trials,6e41525,detailed placement (area),-1.231,-264.845,,,,1287115,
 r10_mapping_trials,6e41525,detailed placement (area_bk),-1.764,-830.929,,,,1273076,75579
 r10_mapping_trials,90ac419,detailed placement (area_bk_sized),-2.012,-960.509,,,,1272642,75913
 r10_mapping_trials,90ac419,detailed placement (area_ks_sized),-0.034,-0.034,,,,1289240,78978
+r10_mapping_trials,8f3cf5c+,detailed placement (area_ks_sized; scorer widths; 78-step core),-0.479,-12.822,,,,1285535,78615
+r10_mapping_trials,8f3cf5c+,detailed placement (area_ks_sized; scorer widths and template statistics read),-0.488,-41.740,,,,1270189,77210
+b24_outline_trial,95872b7+,detailed placement (78-step core),-0.015,-0.015,,,,1288269,78815
+b24_outline_trial,95872b7+,repair on global routes (estimates at 1.11),-0.268,-2.289,-0.031,0,,1469646,89028
+b24_outline_trial,95872b7+,detailed route (extracted; read by the trim),-0.417,-5.270,-0.215,,0,1469646,89028
+b24_outline_trial,95872b7+,clock trim (extracted; read by ECO round 1),-0.747,-13.381,0.008,,0,1476377,89391
+b24_outline_trial,95872b7+,ECO round 1 (extracted; read by round 2),-0.675,-3.783,0.049,,0,1477090,89445
+b24_outline_trial,95872b7+,ECO round 2 with antenna repair,,,,,0,1477649,89526
+b24_outline_trial,95872b7+,final report (extracted; clk skew 0.435 ns),-0.470,-1.713,0.049,,0,1668727,112011

@@ -25,7 +25,11 @@ bottom, the ROI strip `u_roi0`/`u_roi1` above the centre band of logic
 
 Every figure below is run b22's unless a row says otherwise: `make signoff`
 on commit ad83f53 from an empty build folder, 12 threads, with its
-sign-off (`runs/b22_clean_signoff.rst`, `runs/signoff.csv`). The bench,
+sign-off (`runs/b22_clean_signoff.rst`, `runs/signoff.csv`). They are
+release 1.0's. Main has since changed the synthesis mapping and the
+placement repair for release 1.1 (see Status), and no `make signoff` has
+run on it yet, so its routed figures will differ and its sign-off would
+not match `runs/signoff.csv` until release 1.1's run renews it. The bench,
 coverage and mutant figures come from the same sign-off run, on the RTL
 and bench of that commit.
 
@@ -67,6 +71,31 @@ a bad input. Run b22 is `make signoff` on commit ad83f53 from an empty
 build folder, 5 hours 1 minute wall-clock with its sign-off
 (`runs/b22_clean_signoff.rst`). Release 1.0 is commit 5e5e53f with b22's
 database; its release run failed on that item alone (see Release).
+
+Release 1.1, the area recovery, is in progress on main:
+
+- `make account` counts the instances, flops and cell area of each unit
+  of the plan against its estimate, for every mapping tried
+  (specification, section Area account). Release 1.0 mapped with no
+  delay target on a wire-load model; the flow now maps with area recovery
+  to a 6,366 ps target derived from the period, Kogge-Stone adders and
+  sizing in ABC (`area_ks_sized`), which takes the cell area after scan
+  replacement from 1,266,558 to 1,170,723 um2 (65,106 cells against
+  72,046), and placement repairs setup to a 0.05 ns margin and again
+  after legalization (runs r10 and b24).
+- No RTL change is kept. The scorer's register widths and a new read
+  structure for the template statistics each saved little and placed
+  far below release 1.0's -0.031 ns (specification, section Area
+  account).
+- Run b24 took the recovered netlist on a 78-step core (2,358.72 um,
+  die 3,084.48 um) through the final report: routed cell area 1,477,649
+  against 1,562,042 um2, 53.54% utilization, clk insertion 2.713 ns and
+  skew 0.435 ns, hold +0.049 ns, but setup -0.470 ns at the slow corner
+  (`runs/b24_outline_trial.rst`, picture `runs/b24_routed.png`). Global
+  placement had pulled one collar's DOUT registers out of channel S, and
+  the scorer's window variance path is slower with the area mapping. The
+  committed outline stays at 79 steps until a 78-step run closes. The
+  design review's cases O1 to O9 cover the smaller outline.
 
 Closed:
 
@@ -120,9 +149,14 @@ project check measures it:
 - Release 1.0 (commit 5e5e53f) is not signed off: its release run,
   `signoff run --release`, failed on the routing tool row alone, as the
   release bars fail any open item (`runs/release_1.0.rst`).
-- The instance count is nearly three times the requirements' estimate of
-  32,000. The specification's Floorplan section explains why LANES stays
-  at 16.
+- The instance count is more than twice the requirements' estimate of
+  32,000 (65,106 after scan replacement with the flow's mapping, 72,046 in
+  release 1.0). The specification's Area account gives the count of every
+  unit, and its Floorplan section explains why LANES stays at 16.
+- Release 1.1: an outline of 78 steps that closes timing (run b24 ended
+  at -0.470 ns), then `make signoff` from an empty build folder on one
+  commit, the record renewed, the views, pin list, chain files, test
+  description and integration notes regenerated, and its release run.
 
 The records in `runs/` trace each earlier run to its cause and list what
 the next pass changed; `runs/runs.csv` holds their figures.
@@ -186,13 +220,14 @@ the IHP SG13G2 kit at `$PDK_ROOT` with the OpenROAD platform files at
 | `make floorplan-image`, `make routed-image` | Pictures of the final database in `build/fieldfare/reports`. |
 | `make signoff` | Rebuilds the chip to GDS, then runs `signoff run signoff/fieldfare.toml --record`, with the hand-off views and the project's checks beside it (`scripts/signoff.sh`), each check with its run on a bad input, and the views check once the sign-off has finished. |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets. |
+| `make account` | Synthesizes with each unit of the plan as its own level, once for each mapping in `ACCOUNT_MAPPINGS`, and writes each unit's instances, flops and cell area to `build/account/units.csv` and `units.rst`. |
 | `make cases` | Regenerates `tests/cases` from the reference model. |
 
 `make ci` gave '7 passed, 0 failed' from a clean clone with an empty
-`HOME` on 15 cores in 19 minutes 24 seconds on commit a821fce with
-nothing else running, and in 22 minutes 26 seconds on dff8adb beside run
-b23's routing (the CI driver and the flow up to placement are the same
-on both and on this commit).
+`HOME` on 15 cores in 14 minutes 28 seconds on commit 0a3dc49, beside run
+b24's ECO rounds (later commits change only documents and records). On
+release 1.0 it took 19 minutes 24 seconds on commit a821fce with nothing
+else running.
 
 Run b22 (12 threads) took 3 hours 54 minutes of stages from an empty
 build folder to the GDS: 2 hours 3 minutes to the end of detailed routing
