@@ -108,11 +108,24 @@ channel S across the strip into the centre band. Their centroid lies at
 y = 880 um, above the strip's top edge at 865.6 um and about 200 um from
 the SRAM's pins, where in release 1.0's placement every collar's DOUT
 registers sit in their channel (``u_tmpl4`` at y = 628 um). ECO round 1
-repaired those paths, and the scorer's paths that remain are the ones
-that the area mapping slowed (specification, Area account).
+repaired those paths. The worst path at the end starts at the scoring
+lane select, ``u_scorer.score_lane[2]``, which fans out to the 16-way
+multiplexers of the group statistics. Its fan-out tree is a chain of
+seven buffers, one ``sg13g2_buf_4``, one ``sg13g2_buf_2`` and five
+``sg13g2_buf_1``, among them a load-slew buffer of the routed repair that
+drives 0.182 pF at 1.152 ns of slew. The chain takes 3.3 ns between the
+register's output and the select gate. A timing of the final database on
+its slow extraction in bist gives::
+
+   score_lane[2]/Q                3.026
+   load_slew46410/X (buf_1)       4.587   slew 1.152
+   place39421/X (buf_1)           6.328
+   _090276_/Y (a22oi, the select) 6.870
+   score_window_variance[35]/D   10.763   slack -0.470
 
 Next: keep each collar's DOUT registers in its channel by a placement
-region, and look at the scorer's window variance path in the mapping,
+region, and find why the repairs leave the lane select's tree at the
+weakest buffers where release 1.0's sized netlist had strong drivers,
 then run the outline again through the final report before ``make
 signoff``. Until a run of the 78-step core closes, the committed outline
 stays at 79 steps.
