@@ -8,21 +8,22 @@ set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
 
-# Size and buffer the paths that miss setup in any timed mode. Repair to a
-# 0.05 ns margin, because with none the repair of the area mapping stopped
-# at -0.034 ns on the prune path from tmpl_path's bound to a lane.
-repair_timing -setup -repair_tns 100 -setup_margin 0.05
+# Size and buffer the paths that miss setup in any timed mode, to the margin
+# that flow/settings.tcl gives
+repair_timing -setup -repair_tns 100 -setup_margin $dplace_setup_margin
 
 # Legalize, then stop on any placement fault
 detailed_placement
 optimize_mirroring
 
-# Repair again on the legal positions and legalize what moved. Legalization
-# had lengthened the repaired paths from -0.040 to -0.302 ns on the 78-step
-# core (trial run g1).
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -setup_margin 0.05
-detailed_placement
+# Where flow/settings.tcl asks, repair again on the legal positions and
+# legalize what moved. Legalization had lengthened the area mapping's
+# repaired paths from -0.040 to -0.302 ns on the 78-step core (trial run g1).
+if {$dplace_repeat_repair} {
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 100 -setup_margin $dplace_setup_margin
+    detailed_placement
+}
 check_placement -verbose
 
 # Count the placed cells

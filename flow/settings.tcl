@@ -57,7 +57,9 @@ set abc_delay_target_ps [expr {$clock_period_ps - $abc_flop_overhead_ps - $abc_u
 # own loads. The "_sized" ones then buffer and size in ABC to the target;
 # flow/scan.tcl removes ABC's buffers before placement, so only the sizing
 # stays. Brent-Kung adders (_bk) and mappings left unsized missed the placed
-# timing (specification, Area account); area_ks_sized is the flow's.
+# timing (specification, Area account). The flow keeps release 1.0's mapping,
+# with which the layout closes; area_ks_sized placed as well, but its routed
+# design on a smaller core did not close (specification, Floorplan).
 set synth_mappings {
   release10     {lcu kogge_stone abc {strash; dch; map -B 0.9; topo; stime -c; buffer -c; upsize -c; dnsize -c}}
   area          {lcu kogge_stone abc {strash; dch; map -D @D@; topo; stime -p}}
@@ -65,7 +67,13 @@ set synth_mappings {
   area_bk_sized {lcu brent_kung  abc {strash; dch; map -D @D@; topo; buffer -p; upsize -D @D@; dnsize -D @D@; stime -p}}
   area_ks_sized {lcu kogge_stone abc {strash; dch; map -D @D@; topo; buffer -p; upsize -D @D@; dnsize -D @D@; stime -p}}
 }
-set synth_mapping area_ks_sized
+set synth_mapping release10
+
+# Placement repair: setup margin, and whether to repair again after
+# legalization. The second repair served the area mapping on the 78-step
+# core (trial run g1); release 1.0's placement repairs once with no margin.
+set dplace_setup_margin 0.0
+set dplace_repeat_repair 0
 
 # Scan
 set scan_enable_port scan_en

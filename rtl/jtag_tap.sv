@@ -154,13 +154,15 @@ module jtag_tap (
         end
     end
 
-    // Ignore the previous run's done until the new run has cleared it
+    // Ignore the previous run's done until the request is acknowledged. The clk side clears done
+    // a cycle before it raises the acknowledge, so done_sync has fallen by the time acknowledge_sync
+    // rises, or, with jtag_tck stopped for the whole run, already holds the new run's done.
     always_ff @(posedge jtag_tck or negedge tap_rst_n) begin
         if (!tap_rst_n) begin
             results_stale <= 1'b0;
         end else if (request_new) begin
             results_stale <= 1'b1;
-        end else if (!done_sync) begin
+        end else if (acknowledge_sync) begin
             results_stale <= 1'b0;
         end
     end

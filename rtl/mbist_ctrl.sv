@@ -22,6 +22,7 @@ module mbist_ctrl (
 
     // Run state
     output logic       bist_running,
+    output logic       bist_running_next,
     output logic       bist_done
 );
 
@@ -63,17 +64,22 @@ module mbist_ctrl (
         .data_out (request_sync)
     );
 
-    // Acknowledge follows the request, four-phase
+    // Acknowledge follows the request, four-phase. A request that starts a run is acknowledged a
+    // cycle after bist_done falls, so that the TAP sees done low before it sees the acknowledge.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_acknowledge <= 1'b1;
         end else begin
-            bist_acknowledge <= request_sync;
+            bist_acknowledge <= request_sync && !start;
         end
     end
 
     // Start on a new request, ignore it while a run is active
     assign start = request_sync && !bist_acknowledge && (state == IDLE);
+
+    // The run flag's next value. The capture path decides a completing frame on it, so that the
+    // capture path and the search controller see the run start in the same cycle.
+    assign bist_running_next = start || (bist_running && !(state == EXIT && guard_count == 3'd4));
 
     // Decode the March element
     assign two_ops      = (element != 3'd0) && (element != 3'd5);
@@ -95,13 +101,13 @@ module mbist_ctrl (
             address      <= 9'd0;
             second_op    <= 1'b0;
         end else begin
-            bist_clear <= 1'b0;
+            bist_clear   <= 1'b0;
+            bist_running <= bist_running_next;
             case (state)
                 IDLE: begin
                     if (start) begin
                         state        <= ENTRY;
                         guard_count  <= 3'd0;
-                        bist_running <= 1'b1;
                         bist_done    <= 1'b0;
                         bist_clear   <= 1'b1;
                         element      <= 3'd0;
@@ -147,7 +153,6 @@ module mbist_ctrl (
                     end
                     if (guard_count == 3'd4) begin
                         state        <= IDLE;
-                        bist_running <= 1'b0;
                         bist_done    <= 1'b1;
                     end
                 end

@@ -134,6 +134,7 @@ module ncc_core #(
     logic        check_expect;
     logic [8:0]  check_addr;
     logic        bist_running;
+    logic        bist_running_next;
     logic        bist_done;
     logic        bist_fail;
     logic [89:0] bist_fail_address;
@@ -284,6 +285,7 @@ module ncc_core #(
         .roi_request    (roi_request),
         .roi_acknowledge (roi_acknowledge),
         .bist_running   (bist_running),
+        .bist_running_next (bist_running_next),
         .word_wr_en     (word_wr_en),
         .word_wr_addr   (word_wr_addr),
         .word_wr_data   (word_wr_data),
@@ -381,6 +383,7 @@ module ncc_core #(
         .check_expect     (check_expect),
         .check_addr       (check_addr),
         .bist_running     (bist_running),
+        .bist_running_next (bist_running_next),
         .bist_done        (bist_done)
     );
 

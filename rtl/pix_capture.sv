@@ -17,6 +17,7 @@ module pix_capture (
     input  logic        roi_request,
     output logic        roi_acknowledge,
     input  logic        bist_running,
+    input  logic        bist_running_next,
     output logic        word_wr_en,
     output logic [8:0]  word_wr_addr,
     output logic [63:0] word_wr_data,
@@ -314,7 +315,9 @@ module pix_capture (
     assign frame_event = frame_toggle_sync ^ frame_toggle_seen;
 
     // Delay the events one more cycle so that they trail the frame's last word
-    // even when its toggle resolves a cycle late
+    // even when its toggle resolves a cycle late. A completion is discarded when the
+    // self-test runs in the cycle that the search controller takes it, which is the
+    // run flag's next value here.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_toggle_seen <= 3'b000;
@@ -330,8 +333,8 @@ module pix_capture (
             complete_d        <= frame_event[1];
             abort_d           <= frame_event[2];
             frame_begin       <= begin_d;
-            frame_complete    <= complete_d && !bist_running;
-            frame_abort       <= abort_d || (complete_d && bist_running);
+            frame_complete    <= complete_d && !bist_running_next;
+            frame_abort       <= abort_d || (complete_d && bist_running_next);
         end
     end
 

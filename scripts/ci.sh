@@ -29,7 +29,7 @@ step() {
 
 # Start the bench and mutants beside the flow
 echo "ci: signoff-function started in the background $(date +%H:%M:%S)"
-signoff run signoff/fieldfare.toml --only lock,design,bench,mutants -j 4 \
+signoff run signoff/fieldfare.toml --only lock,design,bench,coverage,mutants -j 4 \
   --out build/ci/signoff-function > "$log_dir/signoff-function.log" 2>&1 &
 function_pid=$!
 

@@ -53,6 +53,12 @@ sdc = ["constraints/bist.sdc"]
 [decks]
 extra_rules = false
 
+# Power and static drop over the search of the workload run, the sustained correlation workload of
+# the requirements' Power section, between the search start and end that the run prints
+[power]
+from_ns = "search_start_ns"
+to_ns = "search_end_ns"
+
 # SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

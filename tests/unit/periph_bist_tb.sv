@@ -85,6 +85,7 @@ module periph_bist_tb;
         .check_expect     (check_expect),
         .check_addr       (check_addr),
         .bist_running     (bist_running),
+        .bist_running_next (),
         .bist_done        (bist_done)
     );
 

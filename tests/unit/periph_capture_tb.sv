@@ -156,6 +156,7 @@ module periph_capture_tb;
         .roi_request     (roi_request),
         .roi_acknowledge (roi_acknowledge),
         .bist_running    (1'b0),
+        .bist_running_next (1'b0),
         .word_wr_en      (word_wr_en),
         .word_wr_addr    (word_wr_addr),
         .word_wr_data    (word_wr_data),
