@@ -76,6 +76,11 @@ cycle and allows 0.25 ns of setup and 0.05 ns of hold uncertainty on every
 clock, which must cover your clock's jitter. ``clk`` enters at the
 south-west corner.
 
+``clk`` must also run faster than half the ``pix_clk`` frequency, because
+the pixel word crossing needs up to four ``clk`` cycles within the eight
+``pix_clk`` cycles of one word. Below that, frames are counted as captured
+with wrong pixels and no error.
+
 Reset and static pins
 ---------------------
 
@@ -142,6 +147,13 @@ The SPI port is a mode 0 slave, most significant bit first, at up to
      - Value
    * - ``spi_sclk`` high and low time
      - at least 4 ``clk`` cycles each (33 ns at 120 MHz)
+   * - ``spi_cs_n`` falling, with ``spi_mosi`` valid, to the first rising
+       ``spi_sclk``
+     - at least 4 ``clk`` cycles
+   * - ``spi_cs_n`` rising
+     - no earlier than the last falling ``spi_sclk``
+   * - ``spi_cs_n`` high between transfers
+     - at least 4 ``clk`` cycles
    * - ``spi_miso`` after a falling ``spi_sclk``
      - valid within 4 ``clk`` cycles, pad included, for the next rising
        edge

@@ -158,9 +158,12 @@ three SPI inputs pass through two-stage synchronizers in ``clk``, so
 ``spi_sclk`` must stay high and low for at least 4 core cycles each
 (33 ns). At 120 MHz this allows 10 MHz with margin.
 
-A transfer starts when ``spi_cs_n`` falls and ends when it rises. Its first
-byte is the command, its second the register address, and every later byte
-is data:
+A transfer starts when ``spi_cs_n`` falls and ends when it rises.
+``spi_cs_n`` must fall, with ``spi_mosi`` valid, at least 4 core cycles
+before the first rising edge of ``spi_sclk``, rise no earlier than the last
+falling edge, and stay high for at least 4 core cycles between transfers.
+The first byte of a transfer is the command, its second the register
+address, and every later byte is data:
 
 .. list-table::
    :header-rows: 1
@@ -175,15 +178,17 @@ is data:
    * - other
      - Ignored to the end of the transfer. ``spi_miso`` stays low.
 
-After each data byte the address increments by one, except in a write
-burst at ``TMPL_DATA``, which keeps its address so that the burst streams
-template pixels. A read burst steps past ``TMPL_DATA`` like any other
-address. A read value is taken when its first bit is shifted out, and a
-write takes effect when the last bit of the byte has been sampled. The
-falling edge after the last bit of a read byte already takes the next
-address, so a read burst that ends just before ``RES_X`` clears
-``RESULT_NEW``. A
-transfer that ends in the middle of a byte has no effect for that byte.
+After each data byte the address increments by one and wraps from 0xFF to
+0x00, except in a write burst at ``TMPL_DATA``, which keeps its address so
+that the burst streams template pixels. A read burst steps past
+``TMPL_DATA`` like any other address. A write takes effect when the last
+bit of its byte has been sampled, so a byte that the transfer leaves
+unfinished writes nothing. A read value is taken when its first bit is
+shifted out, on the falling edge after the last bit of the byte before it.
+A read transfer that ends inside ``RES_X`` therefore clears
+``RESULT_NEW``. One that ends after the byte before ``RES_X`` clears it
+too when ``spi_cs_n`` rises at least 4 core cycles after the last falling
+edge, and may or may not clear it when ``spi_cs_n`` rises sooner.
 ``spi_miso`` is driven at all times by a push-pull output pad, never
 released to high impedance. It is low during the command and address
 bytes, and while ``spi_cs_n`` is high. After ``spi_cs_n`` rises it goes
@@ -200,8 +205,9 @@ release of ``rst_n`` to the fall of ``spi_cs_n``.
 Register map
 ------------
 
-Unlisted addresses read as 0 and ignore writes. Multi-byte values are little
-endian. All fields reset to the values given when ``rst_n`` is asserted.
+Unlisted addresses, and the bits above a field's width, read as 0 and
+ignore writes. Multi-byte values are little endian. All fields reset to the
+values given when ``rst_n`` is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -273,11 +279,13 @@ endian. All fields reset to the values given when ``rst_n`` is asserted.
      - RW
      - 0
      - Staged column of the ROI's first pixel in the camera line (12 bits).
+       Every value is valid, so the ROI can end at camera column 4,158.
    * - 0x0A, 0x0B
      - ``ROI_Y``
      - RW
      - 0
      - Staged line of the ROI's first row in the camera frame (12 bits).
+       Every value is valid, so the ROI can end at camera line 4,158.
    * - 0x0C
      - ``X_FIRST``
      - RW
@@ -324,7 +332,8 @@ endian. All fields reset to the values given when ``rst_n`` is asserted.
      - W
      - 
      - Writes one template pixel at ``TMPL_ADDR`` and increments the
-       pointer (modulo 32,768).
+       pointer (modulo 32,768). Reads as 0, and a read leaves
+       ``TMPL_ADDR`` unchanged.
    * - 0x17
      - ``STAT_INDEX``
      - RW
@@ -340,7 +349,8 @@ endian. All fields reset to the values given when ``rst_n`` is asserted.
      - RW
      - 0
      - Staged template sum of squared pixels (26 bits). Writing 0x1E
-       stores the staged sum and energy for template ``STAT_INDEX``.
+       stores the staged sum and energy, including the byte just written
+       to 0x1E, for template ``STAT_INDEX``.
    * - 0x20
      - ``RES_X``
      - R
@@ -435,12 +445,14 @@ endian. All fields reset to the values given when ``rst_n`` is asserted.
 Results
 -------
 
-The result registers ``RES_X`` to ``RES_CYCLES`` form one result set. A new
-set is written in a single cycle, only while ``spi_cs_n`` is high. A set
-that arrives during a transfer waits until the transfer ends, so one burst
-always returns one consistent set. ``RESULT_NEW`` and ``st_ready`` rise with
-the update, and ``RES_COUNT`` increments. ``RES_FLAGS.MATCH`` and
-``st_match`` are evaluated against ``MATCH_LEVEL`` when the set is written.
+The result registers ``RES_X`` to ``RES_PASSES`` and ``RES_CYCLES`` form one
+result set. ``FRAMES_CAPTURED`` to ``FRAMES_DISCARDED``, which lie between
+them, are live counters outside the set. A new set is written in a single
+cycle, only while ``spi_cs_n`` is high. A set that arrives during a
+transfer waits until the transfer ends, so one burst always returns one
+consistent set. ``RESULT_NEW`` and ``st_ready`` rise with the update, and
+``RES_COUNT`` increments. ``RES_FLAGS.MATCH`` and ``st_match`` are
+evaluated against ``MATCH_LEVEL`` when the set is written.
 If several sets arrive during one transfer, only the newest is applied and
 ``RES_COUNT`` steps by one.
 
@@ -456,6 +468,9 @@ y * 8 + x / 8, byte x mod 8 (bits 8 * (x mod 8) + 7 down to 8 * (x mod 8)).
 Capture starts only on a rising edge of ``pix_fval`` seen while
 ``CAPTURE_EN`` is set, with the self-test idle. Each frame takes the
 committed ROI origin at that edge and holds it to the frame's end.
+``CAPTURE_EN`` reaches ``pix_clk`` through a synchronizer, so a change less
+than 3 ``pix_clk`` cycles before a rising ``pix_fval`` may or may not apply
+to that frame.
 
 ``ROI_X`` and ``ROI_Y`` are staging registers, and writing them has no
 effect on capture. ``COMMAND.ROI_COMMIT`` copies both, in the cycle that
@@ -479,11 +494,13 @@ starts fall:
      - Either of the two, whole
 
 ``STATUS.ROI_PENDING`` is set from the commit until the pixel clock domain
-has taken the origin and acknowledged it. A commit made while another is
-pending is kept and passed on as soon as the first is acknowledged, so the
-last commit always reaches ``pix_clk``. While ``pix_clk`` is stopped the
-commit waits, and ``ROI_PENDING`` stays set. Reset sets the staged and the
-committed origin to (0, 0).
+has taken the origin and acknowledged it. With ``pix_clk`` running and no
+earlier commit pending, it clears within 4 ``pix_clk`` and 5 ``clk`` cycles
+of the commit. A commit made while another is pending is kept and passed
+on as soon as the first is acknowledged, so the last commit always reaches
+``pix_clk``. While ``pix_clk`` is stopped the commit waits, and
+``ROI_PENDING`` stays set. Reset sets the staged and the committed origin
+to (0, 0).
 
 Pixels are packed eight to a
 word and written as whole words. An ROI line counts only when all 64 of its
@@ -492,7 +509,9 @@ completes at the end of its 64th ROI line, when all 64 ROI lines counted.
 A frame is discarded, and ``FRAMES_DISCARDED`` and ``ERROR.DISCARDED``
 count it, when any of its ROI lines is incomplete, when ``pix_fval`` falls
 before the ROI's last line, when ``CAPTURE_EN`` is cleared during it, or
-when a self-test request arrives during it.
+when a self-test run starts during it or as it completes. A frame that has
+completed is kept when ``CAPTURE_EN`` is cleared or ``pix_fval`` falls
+afterwards.
 
 Buffers and search start
 ------------------------
@@ -529,7 +548,8 @@ one is full and at most one is searching.
   A frame that begins during a self-test is ignored.
 
 The search range is staged in ``X_FIRST`` to ``T_LAST`` and committed by
-``COMMAND.RANGE_COMMIT``. A commit with a first value above its last is
+``COMMAND.RANGE_COMMIT``. Reset sets the committed range to 0 to 31 for
+columns, rows and templates. A commit with a first value above its last is
 refused, keeps the previous committed range, and sets ``ERROR.BAD_RANGE``.
 A start copies the committed range into the engine's working range, which
 holds until the end of the search, refinement included. A change of the
@@ -542,13 +562,15 @@ Template t is stored in template SRAM t / 4 at words (t mod 4) * 128 +
 j * 4 + i / 8, byte i mod 8, for pixel (i, j) of 32 x 32. Each template has
 a pixel sum (18 bits) and a sum of squares (26 bits), which you compute and
 write through ``STAT_SUM`` and ``STAT_ENERGY``. A search uses them as
-given, so wrong statistics give wrong scores.
+given, so wrong statistics give wrong scores. A ``STAT_SUM`` below the
+true sum can also make pruning change the result.
 
 Template data writes and statistics stores (writes of 0x1E) while a
 search or self-test runs are ignored and set ``ERROR.WRITE_BUSY``. The
 staging registers 0x17 to 0x1D can be written at any time. The template pointer still increments,
 so you can repeat the whole burst later. A search is refused until you set
-``COMMAND.TMPL_VALID``. A self-test clears it, because March C- overwrites
+``COMMAND.TMPL_VALID``. A self-test clears ``TMPL_OK`` when its run
+starts, a few ``clk`` cycles after Update-IR, because March C- overwrites
 every SRAM.
 
 Search result
@@ -592,16 +614,22 @@ addresses of 9 bits each. SRAM index 0 is ``u_roi0``, 1 is ``u_roi1``, and
 2 to 9 are ``u_tmpl0`` to ``u_tmpl7``.
 
 A request passes to the core clock by a request and acknowledge handshake.
-A request while a run is active is ignored. A run cannot be restarted or
-cut short by ``jtag_trst_n``. A request aborts a running search and sets
-``ERROR.ABORTED``, discards a frame being captured, and keeps every
-functional SRAM access at least two cycles away from each change of
-``A_BIST_EN``. The self-test runs March C- (up w0; up r0 w1; up r1 w0;
-down r0 w1; down r1 w0; down r0) with all-zero and all-one words on the
-ten SRAMs in parallel and ends within 10,000 core cycles. Results hold
-until the next request or ``rst_n``. After ``MBIST_START``, ``done`` reads 0
-until the new run has finished, so a stale pass is never shown. After a run both ROI buffers are empty
-and the templates are marked invalid.
+A request while a run is active is ignored. A request aborts a running
+search and sets ``ERROR.ABORTED``, discards a frame being captured, and
+keeps every functional SRAM access at least two cycles away from each
+change of ``A_BIST_EN``. The self-test runs March C- (up w0; up r0 w1;
+up r1 w0; down r0 w1; down r1 w0; down r0) with all-zero and all-one words
+on the ten SRAMs in parallel and ends within 10,000 core cycles. Results
+hold until the next request or ``rst_n``. After ``MBIST_START``, ``done``
+reads 0 until the new run has finished and 1 from then on, also when
+``jtag_tck`` was stopped during the run. After a run both ROI buffers are
+empty and the templates are marked invalid.
+
+A run cannot be restarted or cut short by ``jtag_trst_n``. A
+``jtag_trst_n`` that comes before the request has reached ``clk``, up to
+the rising ``jtag_tck`` edge that leaves Update-IR and about three ``clk``
+cycles after it, may cancel the request, and ``MBIST_STATUS`` then shows
+the previous run's results. A later request works.
 
 ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is valid from
 45 ns before the next falling edge. Strobe it no earlier than that, which
@@ -620,7 +648,10 @@ Resets
        registers, results, counters, buffer states, the engine and the
        self-test results. The TAP keeps its state. A self-test running
        when ``rst_n`` is asserted stops. Capture waits for a new frame,
-       and SPI waits for ``spi_cs_n`` high.
+       and SPI waits for ``spi_cs_n`` high. The template SRAMs keep their
+       contents, except after a self-test that ``rst_n`` cuts short, but
+       the template statistics are cleared, so write them again before
+       ``COMMAND.TMPL_VALID``.
    * - ``jtag_trst_n``
      - Resets the TAP alone, to Test-Logic-Reset with ``IDCODE``. A
        self-test run goes on and its result is kept.

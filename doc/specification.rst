@@ -34,7 +34,7 @@ forms
 * num = 1024 * C - ST * SI (37 bits, signed),
 * vT = 1024 * ET - ST * ST and vI = 1024 * EI - SI * SI (36 bits each).
 
-The score is q = 0 when num <= 0, vT = 0 or vI = 0. Otherwise it is
+The score is q = 0 when num <= 0, vT <= 0 or vI = 0. Otherwise it is
 
   q = min(65535, floor(65536 * num * num / (vT * vI)))
 
@@ -77,7 +77,7 @@ candidates of passes 0 to P - 3 have been scored. For each lane the
 threshold is
 
   thr = the smallest C from 0 to 2^26 - 1 whose score q(C) is greater than B,
-  or 2^26 when there is none (always so when B = 65535, vT = 0 or vI = 0).
+  or 2^26 when there is none (always so when B = 65535, vT <= 0 or vI = 0).
 
 Because q grows with C, every candidate whose final C is below thr scores
 at most B. After template row r (r = 0 to 30) the remaining template sum is
@@ -90,10 +90,13 @@ end of the pass, is not scored, and its clock is gated. A pass ends after
 the row in which its last live lane is pruned. A lane whose threshold was
 not ready at the start of its pass is not pruned in that pass.
 
-Each pruned candidate would have scored at most B, which is never more
-than the best at the time it is compared, so a search with pruning returns
-exactly the result of the same search without it. The model checks that
-for every case.
+With ``STAT_SUM`` at least the template's pixel sum, C_k(r) + 255 * R(r)
+bounds the final C, so each pruned candidate would have scored at most B.
+B is never more than the best at the time the candidate is compared, and a
+search with pruning therefore returns exactly the result of the same search
+without it. The model checks that for every case. A smaller ``STAT_SUM``
+lowers the bound, and the rule can then prune the candidate that the search
+without pruning returns.
 
 Refinement
 ~~~~~~~~~~

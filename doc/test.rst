@@ -360,8 +360,13 @@ Bit 0 is shifted out first. The SRAM index is the self-test's index, which
 
 Until a run requested by ``MBIST_START`` has finished, ``done`` reads 0 and
 every bit but ``running`` reads 0, so a result from an earlier run is never
-shown as the new one. Results hold until the next request or ``rst_n``.
-``jtag_trst_n`` neither stops a run nor clears its results.
+shown as the new one. This holds also when ``jtag_tck`` stops in
+Run-Test/Idle while the run goes on. Results hold until the next request or
+``rst_n``. ``jtag_trst_n`` neither stops a run nor clears its results. Do
+not assert it until ``st_busy`` has risen after a request, because one that
+comes within about three ``clk`` cycles of the rising ``jtag_tck`` edge that
+leaves Update-IR may cancel the request, and ``MBIST_STATUS`` then shows the
+previous run's results.
 
 Memory self-test
 ----------------
