@@ -271,7 +271,7 @@ values given when ``rst_n`` is asserted.
        write ignored during a search or self-test. bit 3 ``ABORTED``:
        search aborted by a self-test request. bit 4 ``DISCARDED``: a frame
        was discarded. bit 5 ``SKIPPED``: a full frame was overwritten
-       before it was searched. bit 6 ``START_BUSY``: start ignored, a
+       or dropped by a self-test before it was searched. bit 6 ``START_BUSY``: start ignored, a
        search or self-test was running. bit 7 ``BAD_RANGE``: range commit
        refused.
    * - 0x08, 0x09
@@ -677,6 +677,10 @@ Meeting requests
      - Search aborted, no result, ``ERROR.ABORTED`` set.
    * - Self-test request during capture
      - Frame discarded and counted.
+   * - Self-test request as a frame completes
+     - The frame is counted once, either as discarded or as captured and
+       then skipped, depending on whether the run starts before the
+       completion reaches ``clk``.
    * - Frame start while the free buffer holds an unsearched frame
      - The old frame is overwritten and counted as skipped.
    * - Search result during an SPI transfer

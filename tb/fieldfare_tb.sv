@@ -8,6 +8,7 @@ module fieldfare_tb;
 
   // Clocks
   localparam realtime PIX_PERIOD = 20.0;
+  localparam realtime TCK_PERIOD = 100.0;
   realtime clk_period = 8.333;
   logic clk = 1'b0;
   logic pix_clk = 1'b0;
@@ -35,8 +36,17 @@ module fieldfare_tb;
 
   always begin
     wait (tck_run);
-    #50.0 jtag_tck = 1'b1;
-    #50.0 jtag_tck = 1'b0;
+    #(TCK_PERIOD / 2) jtag_tck = 1'b1;
+    #(TCK_PERIOD / 2) jtag_tck = 1'b0;
+  end
+
+  // Time of the last rising pix_clk edge with pix_lval high in ROI line 63
+  realtime line_end_time = 0.0;
+
+  always @(posedge pix_clk) begin
+    if (cam.lval === 1'b1 && cam.line == cam.roi_y + 63) begin
+      line_end_time = $realtime;
+    end
   end
 
   // Hosts, camera and monitors
@@ -1371,6 +1381,152 @@ module fieldfare_tb;
     read_bist_status(status);
     errors += unmet(status.done && !status.running && !status.fail, "the self-test after rst_n did not pass");
     expect_reg(REG_BIST_STATE, BIST_DONE, "BIST_STATE after rst_n and a new run");
+
+    check_bist_tck_stopped();
+    check_bist_at_frame_end();
+  endtask
+
+  // A pass with no failing SRAM and every first failing address 0
+  function automatic int pass_errors(input string what, input bist_status_t status);
+    int count;
+    count = unmet(status.done && !status.running && !status.fail && status.fails == 0,
+                  $sformatf("MBIST_STATUS %s is done %0d running %0d fail %0d fails %03h, not a pass", what,
+                            status.done, status.running, status.fail, status.fails));
+    for (int i = 0; i < 10; i++) begin
+      count += differs($sformatf("first failing address of SRAM %0d %s", i, what), status.address[i], 0);
+    end
+    return count;
+  endfunction
+
+  // IEEE 1149.1 allows TCK to stop in Run-Test/Idle. A run made while TCK is stopped must read as done
+  // once TCK runs again.
+  task automatic check_bist_tck_stopped();
+    bist_status_t status;
+    longint duration;
+    int busy_before;
+
+    note("a self-test run with jtag_tck stopped in Run-Test/Idle");
+    jtag.pulse_trst();
+    reset_chip();
+    run_bist(duration);
+    read_bist_status(status);
+    errors += pass_errors("after a run with jtag_tck running", status);
+
+    // Stop jtag_tck low after the rising edge into Run-Test/Idle
+    busy_before = monitor.busy_rises;
+    request_bist();
+    tck_run = 1'b0;
+    wait_busy(busy_before, 200, "a self-test request with jtag_tck stopped");
+    expect_reg(REG_BIST_STATE, BIST_RUNNING, "BIST_STATE during a run with jtag_tck stopped");
+    wait_idle(12000, "a self-test with jtag_tck stopped");
+    errors += unmet(jtag_tck === 1'b0, "jtag_tck did not stay low during the run");
+    marches++;
+    expect_marches("a self-test with jtag_tck stopped");
+
+    // Read the status twice with jtag_tck running
+    tck_run = 1'b1;
+    read_bist_status(status);
+    errors += pass_errors("once jtag_tck runs again", status);
+    cycles(3000);
+    read_bist_status(status);
+    errors += pass_errors("3,000 cycles later", status);
+    expect_reg(REG_BIST_STATE, BIST_DONE, "BIST_STATE after a run with jtag_tck stopped");
+  endtask
+
+  // Restart the stopped jtag_tck so that its falling edge in Update-IR of an MBIST_START scan comes at
+  // the given time. That edge is the tenth falling edge after the restart.
+  task automatic request_bist_at(input realtime update_time);
+    realtime restart;
+    restart = update_time - 10 * TCK_PERIOD;
+    if (tck_run || jtag_tck !== 1'b0 || restart < $realtime) begin
+      abort($sformatf("jtag_tck cannot restart at %0t for an Update-IR at %0t", restart, update_time));
+    end
+    #(restart - $realtime);
+    tck_run = 1'b1;
+    request_bist();
+    tck_run = 1'b0;
+    errors += unmet(near(jtag.update_ir_time, update_time),
+                    $sformatf("Update-IR fell at %0t, planned %0t", jtag.update_ir_time, update_time));
+  endtask
+
+  // Offsets of the request from the last ROI pixel, 2 ns apart and two clk cycles either side
+  localparam int SWEEP_STEPS = 8;
+
+  // Every frame ends as captured, skipped or discarded, whichever side of its last ROI pixel the request
+  // falls on
+  task automatic check_bist_at_frame_end();
+    logic [7:0] counters[$];
+    logic [7:0] previous[$];
+    logic [7:0] error_flags;
+    realtime last_pixel;
+    realtime offset;
+    int busy_before;
+    int captured;
+    int skipped;
+    int discarded;
+    int discards_seen;
+    int skips_seen;
+    string label;
+
+    note("self-test requests around the last ROI pixel of a frame");
+    cam.compact_shape();
+    cam.width = 64;
+    cam.lines = 64;
+    set_roi_origin(0, 0);
+    write_reg(REG_CONTROL, CONTROL_CAPTURE_EN);
+    clear_errors();
+    spi.read_bytes(REG_FRAMES_CAPTURED, 3, previous);
+    tck_run = 1'b0;
+    discards_seen = 0;
+    skips_seen = 0;
+
+    for (int step = -SWEEP_STEPS; step <= SWEEP_STEPS; step++) begin
+      offset = step * 2.0;
+      label = $sformatf("a request %0.1f ns from the last ROI pixel", offset);
+      fork
+        cam.send_frame();
+      join_none
+      wait (cam.fval === 1'b1);
+
+      // The last ROI pixel is driven on a falling pix_clk edge and sampled half a period later
+      last_pixel = cam.rise_time[$] + (cam.lead + 63 * (cam.width + cam.hblank) + 64.5) * PIX_PERIOD;
+
+      // Request the self-test at the offset
+      busy_before = monitor.busy_rises;
+      request_bist_at(last_pixel + offset);
+      wait_busy(busy_before, 200, label);
+      wait_idle(12000, {"the self-test of ", label});
+      marches++;
+      expect_marches(label);
+      wait (!cam.in_frame);
+      errors += unmet(near(line_end_time, last_pixel),
+                      $sformatf("the last ROI pixel was sampled at %0t, planned %0t", line_end_time, last_pixel));
+
+      // Count the outcome
+      read_reg(REG_ERROR, error_flags);
+      clear_errors();
+      spi.read_bytes(REG_FRAMES_CAPTURED, 3, counters);
+      captured = 8'(counters[0] - previous[0]);
+      skipped = 8'(counters[1] - previous[1]);
+      discarded = 8'(counters[2] - previous[2]);
+      previous = counters;
+      note($sformatf("%s: captured +%0d, skipped +%0d, discarded +%0d, ERROR 0x%02h", label, captured, skipped,
+                     discarded, error_flags));
+      if (captured == 0 && skipped == 0 && discarded == 1 && error_flags == ERROR_DISCARDED) begin
+        discards_seen++;
+      end else if (captured == 1 && skipped == 1 && discarded == 0 && error_flags == ERROR_SKIPPED) begin
+        skips_seen++;
+      end else begin
+        fail($sformatf("%s left captured +%0d, skipped +%0d, discarded +%0d and ERROR 0x%02h, %s", label,
+                       captured, skipped, discarded, error_flags, "neither a discard nor a skip"));
+      end
+      expect_buffers(BUFFER_EMPTY, BUFFER_EMPTY, {"the self-test of ", label});
+    end
+
+    note($sformatf("%0d frames discarded, %0d captured and skipped", discards_seen, skips_seen));
+    errors += unmet(discards_seen > 0 && skips_seen > 0,
+                    "the sweep did not cross from discarded frames to skipped ones");
+    tck_run = 1'b1;
   endtask
 
   // Self-test with stuck bits injected by the SRAM model

@@ -37,6 +37,9 @@ interface jtag_host (
   tap_state_t state = TEST_LOGIC_RESET;
   int errors = 0;
 
+  // Last falling edge of TCK in Update-IR
+  realtime update_ir_time = 0.0;
+
   initial begin
     tms = 1'b1;
     tdi = 1'b0;
@@ -97,6 +100,9 @@ interface jtag_host (
         data = queued_tdi.pop_front();
         reset = queued_reset.pop_front();
         @(negedge tck);
+        if (state == UPDATE_IR) begin
+          update_ir_time = $realtime;
+        end
         if (reset) begin
           #(half_period / 2);
           trst_n = 1'b0;
