@@ -167,8 +167,8 @@ low, then its ``pix_clk`` flops. Bit n is the n-th flop counted from
      - ``scan_in[2]`` (10)
      - ``scan_out[2]`` (15)
      - 1,326
-     - clk, pix_clk
-     - ``scan_lockup_2``, between bits 1,324 and 1,325
+     - clk
+     - none
    * - 3
      - ``scan_in[3]`` (11)
      - ``scan_out[3]`` (16)
@@ -180,25 +180,25 @@ low, then its ``pix_clk`` flops. Bit n is the n-th flop counted from
      - ``scan_out[4]`` (43)
      - 1,326
      - clk, pix_clk
-     - ``scan_lockup_4``, between bits 1,297 and 1,298
+     - ``scan_lockup_4``, between bits 1,286 and 1,287
    * - 5
      - ``scan_in[5]`` (47)
      - ``scan_out[5]`` (41)
      - 1,326
      - clk, pix_clk
-     - ``scan_lockup_5``, between bits 1,231 and 1,232
+     - ``scan_lockup_5``, between bits 1,241 and 1,242
    * - 6
      - ``scan_in[6]`` (46)
      - ``scan_out[6]`` (40)
      - 1,326
      - clk, pix_clk
-     - ``scan_lockup_6``, between bits 1,324 and 1,325
+     - ``scan_lockup_6``, between bits 1,325 and 1,326
    * - 7
      - ``scan_in[7]`` (44)
      - ``scan_out[7]`` (37)
      - 1,327
      - clk, pix_clk
-     - ``scan_lockup_7``, between bits 1,214 and 1,215
+     - ``scan_lockup_7``, between bits 1,212 and 1,213
 
 The chains hold 10,609 flops in run b22, and the final-netlist simulation
 of that run shifted a different sequence through each chain and got every
