@@ -120,13 +120,16 @@ First round
        input pad, clock inverter, flop and output pad into 5 pF take
        5.08 ns at the slow corner with OCV, a slack of -0.33 ns.
      - High
-     - ``jtag_tdo`` still changes on the falling edge, as IEEE 1149.1
-       requires, and the tester strobes it 45 ns before the next falling
-       edge, which leaves 55 ns. The chain and TAP description states the
-       strobe point.
-     - Sign-off setup and hold on ``jtag_tdo`` in every mode at both
-       corners, ``+test=tap`` (TDO sampled at the stated strobe, also on
-       the final netlist)
+     - ``jtag_tdo`` changes on the falling edge, as IEEE 1149.1 requires,
+       and its 45 ns output delay counts back from the rising edge that
+       captures it. The board's driver, the input pad and the output pad
+       alone take 4.76 ns, so the path misses at the slow corner: 6.02 ns
+       from the falling edge, a slack of -1.27 ns in run b25. The miss
+       stands in ``signoff/pending``, and the interface description and
+       the production test give the strobe point and the ``jtag_tck``
+       rate that keep 45 ns for the board.
+     - Sign-off setup and hold on ``jtag_tdo`` in every mode at each
+       corner
    * - R9
      - The cell ceiling of 64,000 is twice the estimate, and no limit
        bounds insertion delay, skew or utilization, so a tree with 5 ns of

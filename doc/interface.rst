@@ -631,9 +631,13 @@ the rising ``jtag_tck`` edge that leaves Update-IR and about three ``clk``
 cycles after it, may cancel the request, and ``MBIST_STATUS`` then shows
 the previous run's results. A later request works.
 
-``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is valid from
-45 ns before the next falling edge. Strobe it no earlier than that, which
-is 5 ns after the rising edge at 10 MHz.
+``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is valid at
+most 6.0 ns after it at the slow corner, pads and a 5 pF load included
+(run b25). The requirements' 45 ns output delay leaves it 5 ns, which the
+pads alone use up, so a controller that captures ``jtag_tdo`` on the next
+rising edge at 10 MHz has 44 ns for the board and its own setup. Run
+``jtag_tck`` at up to 9.7 MHz to keep 45 ns, or strobe ``jtag_tdo`` later
+than the rising edge.
 
 Resets
 ------

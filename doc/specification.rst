@@ -1091,7 +1091,8 @@ Timing budget at the slow corner
    * - Prune decision to the lane clock gate
      - at most 6 cycles after the row's last pixel
    * - ``jtag_tdo``
-     - 55 ns from the falling edge, pad included
+     - 5 ns from the falling edge, pads included, which the slow corner
+       misses (6.02 ns in run b25)
    * - Pixel inputs
      - 9 ns maximum and 2 ns minimum against ``pix_clk``, registered at
        the pads

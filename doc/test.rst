@@ -250,9 +250,12 @@ the TAP in reset. ``jtag_trst_n`` resets the TAP alone. Release it with
 Drive ``jtag_tms`` and ``jtag_tdi`` 40 ns after the rising edge of
 ``jtag_tck``, the point for which their setup and hold were signed off.
 ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is valid at
-most 55 ns after it, pad and a 5 pF load included. Strobe it no earlier than 45 ns
-before the next falling edge, which at 10 MHz is 5 ns after the rising
-edge. The netlist simulations strobe it at that point. Outside the
+most 6.0 ns after it at the slow corner, pads and a 5 pF load included
+(run b25), which misses the 5 ns that the requirements' 45 ns output delay
+leaves. Strobe it from 6.3 ns after the falling edge, uncertainty
+included, up to the next falling edge. At 10 MHz a strobe on the rising
+edge has 43.7 ns of margin, and one 5 ns after it, where the netlist
+simulations strobe, has 48.7 ns. Outside the
 Shift-IR and Shift-DR states ``jtag_tdo`` is driven low, not released.
 
 Instructions

@@ -30,7 +30,7 @@ interface jtag_host (
   logic trst_n;
   logic tdo;
 
-  // jtag_tdo changes on the falling edge and is strobed 45 ns before the next one
+  // jtag_tdo changes on the falling edge and is strobed 5 ns after the rising edge
   realtime half_period = 50.0;
   realtime strobe_delay = 5.0;
 
