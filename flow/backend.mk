@@ -17,7 +17,7 @@ REPAIR_DB := $(BUILD)/5_1_repair.odb
 ROUTE_DB := $(BUILD)/5_2_route.odb
 ROUTE_SPEF := $(BUILD)/5_2_route.spef
 CLOCK_DB := $(BUILD)/5_3_clock.odb
-LAST_ECO := 5_5_eco
+LAST_ECO := 5_6_eco
 ECO_DB := $(BUILD)/$(LAST_ECO).odb
 TRIM_DB := $(BUILD)/5_3_trim.odb
 FINAL_DB := $(BUILD)/6_final.odb
@@ -155,8 +155,15 @@ endef
 # b21 spent about 42 minutes in five rounds over four stages.
 $(eval $(call eco_round,5_3_trim,5_4_eco,0))
 $(eval $(call extract_stage,5_4_eco,5_4))
-$(eval $(call eco_round,5_4_eco,$(LAST_ECO),1))
-$(eval $(call extract_stage,$(LAST_ECO),5_5))
+$(eval $(call eco_round,5_4_eco,5_5_eco,1))
+$(eval $(call extract_stage,5_5_eco,5_5))
+
+# A third round, again with antenna repair, on the second round's extracted
+# wires. In run b25 the second round's rerouting left one SRAM output net
+# (u_tmpl4's A_DOUT[15], its register 200 um from the pin) at 70.6 fF
+# against the 64 fF limit, which only a round after it sees.
+$(eval $(call eco_round,5_5_eco,$(LAST_ECO),1))
+$(eval $(call extract_stage,$(LAST_ECO),5_6))
 
 $(BUILD)/6_final.sha: $(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
 	$(call stamp,$(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) flow/finish.tcl flow/final_report.tcl flow/extract_procs.tcl $(BACKEND_TCL) $(SDC))

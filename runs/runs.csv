@@ -85,3 +85,10 @@ b24_outline_trial,95872b7+,clock trim (extracted; read by ECO round 1),-0.747,-1
 b24_outline_trial,95872b7+,ECO round 1 (extracted; read by round 2),-0.675,-3.783,0.049,,0,1477090,89445
 b24_outline_trial,95872b7+,ECO round 2 with antenna repair,,,,,0,1477649,89526
 b24_outline_trial,95872b7+,final report (extracted; clk skew 0.435 ns),-0.470,-1.713,0.049,,0,1668727,112011
+b25_rebuild,fdcbca7,detailed placement,-0.162,-4.688,,,,1355315,84066
+b25_rebuild,fdcbca7,repair on global routes (estimates at 1.11; jtag_tdo the only failing endpoint from here on),-0.706,-0.706,-0.088,0,,1547133,95115
+b25_rebuild,fdcbca7,detailed route (extracted; read by the trim; no antenna repair),-0.211,-0.211,-0.136,,0,1547133,95115
+b25_rebuild,fdcbca7,clock trim (extracted; read by ECO round 1),-0.211,-0.320,0.016,,0,1565150,96327
+b25_rebuild,fdcbca7,ECO round 1 (extracted; read by round 2),-0.211,-0.211,0.051,,0,1565793,96380
+b25_rebuild,fdcbca7,ECO round 2 with antenna repair,,,,,0,1566201,96445
+b25_rebuild,fdcbca7,final report (extracted; clk skew 0.446 ns; core paths +0.336),-0.211,-0.211,0.051,,0,1769087,120239

@@ -132,8 +132,8 @@ reason = "committed ROI origin, held in clk from its request toggle until the ac
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_tap*bist_request*"]
-reason = "self-test request from jtag_tck through sync_2ff in clk, four-phase with the acknowledge"
+from = ["*u_tap*results_stale*"]
+reason = "self-test request from jtag_tck through sync_2ff in clk, four-phase with the acknowledge. The TAP's bist_request and results_stale are set by the request and cleared by the acknowledge alike, so synthesis merges them and keeps the name results_stale"
 
 [[crossing]]
 scheme = "synchroniser"
