@@ -17,7 +17,7 @@ REPAIR_DB := $(BUILD)/5_1_repair.odb
 ROUTE_DB := $(BUILD)/5_2_route.odb
 ROUTE_SPEF := $(BUILD)/5_2_route.spef
 CLOCK_DB := $(BUILD)/5_3_clock.odb
-LAST_ECO := 5_6_eco
+LAST_ECO := 5_6_sram
 ECO_DB := $(BUILD)/$(LAST_ECO).odb
 TRIM_DB := $(BUILD)/5_3_trim.odb
 FINAL_DB := $(BUILD)/6_final.odb
@@ -158,11 +158,14 @@ $(eval $(call extract_stage,5_4_eco,5_4))
 $(eval $(call eco_round,5_4_eco,5_5_eco,1))
 $(eval $(call extract_stage,5_5_eco,5_5))
 
-# A third round, again with antenna repair, on the second round's extracted
-# wires. In run b25 the second round's rerouting left one SRAM output net
-# (u_tmpl4's A_DOUT[15], its register 200 um from the pin) at 70.6 fF
-# against the 64 fF limit, which only a round after it sees.
-$(eval $(call eco_round,5_5_eco,$(LAST_ECO),1))
+# Buffer the SRAM outputs over their capacitance limit on the second round's
+# extracted wires, which repair_design leaves alone
+$(BUILD)/5_6_sram.sha: $(BUILD)/5_5_eco.odb $(BUILD)/5_5_eco.spef FORCE
+	$(call stamp,$(BUILD)/5_5_eco.odb $(BUILD)/5_5_eco.spef flow/sram_outputs.tcl flow/clock_procs.tcl flow/route_procs.tcl $(BACKEND_TCL) $(SDC))
+
+$(BUILD)/5_6_sram.odb: $(BUILD)/5_6_sram.sha
+	$(call run_stage,5_6_sram,SRAM_IN=5_5_eco SRAM_OUT=5_6_sram $(OPENROAD) flow/sram_outputs.tcl)
+
 $(eval $(call extract_stage,$(LAST_ECO),5_6))
 
 $(BUILD)/6_final.sha: $(ECO_DB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) FORCE
