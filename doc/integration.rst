@@ -198,15 +198,15 @@ Power
    * - Activity
      - Core power
      - Source
-   * - Correlation workload at 120 MHz
-     - 64.4 mW
-     - Sign-off power check of run b22: the testbench's sustained
-       workload, functional mode, typical corner.
+   * - Correlation search at 120 MHz
+     - 84.7 mW
+     - Sign-off power check of run b25 over the search of the testbench's
+       sustained workload, from its start to its end, functional mode,
+       typical corner.
    * - Memory self-test at 120 MHz
-     - 162 mW
-     - The project's IR check of run b22, with the activity of the
-       final-netlist self-test simulation, typical corner. The SRAMs take
-       99.7 mW of it.
+     - 163 mW
+     - The project's IR check of run b25, with the activity of the
+       final-netlist self-test simulation, typical corner.
 
 Both figures are the power of the core rails. They leave out the ``IOVDD``
 current that the outputs draw into their board loads, which depends on
@@ -216,17 +216,17 @@ your loads and toggle rates.
    :header-rows: 1
    :widths: 30 18 18 34
 
-   * - Static drop (run b22)
+   * - Static drop (run b25)
      - ``VDD``
      - ``VSS``
      - Limit
-   * - Workload, 64.4 mW
-     - 0.37%
-     - 0.25%
-     - 1.6%, which is 2% at 1.25 times the workload's power
-   * - Self-test, 162 mW
-     - 0.796%
-     - 0.509%
+   * - Search, 84.7 mW
+     - 0.45%
+     - 0.32%
+     - 1.6%, which is 2% at 1.25 times the search's power
+   * - Self-test, 163 mW
+     - 0.814%
+     - 0.503%
      - 2%
 
 Die and bond pads
@@ -241,10 +241,8 @@ and bond pad centre. Signals reach their bond pads on TopMetal2.
 What is not signed off
 ----------------------
 
-The chip is not signed off. Run b22's whole sign-off gave SIGNOFF OPEN:
-28 checks passed, and one item stayed open. The release run of release
-1.0 on the same database gave SIGNOFF FAIL on that item alone, since the
-release bars fail any open item:
+The chip is not signed off. Run b25's whole sign-off gave SIGNOFF OPEN,
+with two items open:
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +250,14 @@ release bars fail any open item:
 
    * - Check
      - State
+   * - ``jtag_tdo`` output budget
+     - Missed by 1.26 ns at the slow corner in every mode. The 45 ns
+       output delay counts back from the rising ``jtag_tck`` edge that
+       captures ``jtag_tdo``, which leaves 5 ns from the falling edge, and
+       the path takes 6.02 ns. The board's driver into the ``jtag_tck``
+       pad, the input pad and the output pad into 5 pF alone take 4.76 ns.
+       Run ``jtag_tck`` at up to 9.7 MHz, or strobe ``jtag_tdo`` later than
+       the rising edge, as the interface description says.
    * - Routing, top layer
      - Open. The check counts as wires above Metal5 the shapes of the 44
        signal nets on TopMetal1 and TopMetal2 at their bond pads: each
@@ -262,7 +268,8 @@ release bars fail any open item:
        its bond pad or lies within its net's bond pad and I/O cell. The
        item stays open as a fault of the sign-off tool.
 
-Setup and hold in every mode at every corner, slew and load limits, the
-clocks, DRC, LVS, the power grid, static drop, equivalence, the
-comparison of the final netlist with the RTL and the final-netlist
-simulations passed in run b22, as did every check of the project's own.
+In run b25 every register path met setup and hold in every mode at every
+corner, and the slew and load limits, the clocks, DRC, LVS, the power
+grid, static drop, equivalence, the comparison of the final netlist with
+the RTL and the final-netlist simulations passed, as did every check of
+the project's own.

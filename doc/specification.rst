@@ -434,7 +434,7 @@ it counts the instances (ABC's buffers aside, because ``flow/scan.tcl``
 removes them before placement), the flops and the cell area with every
 flop at the area of its scan twin. Mapped alone, the units come to more
 instances than the flat synthesis, which optimizes across their
-boundaries (14% more with release 1.0's mapping, 3% with the flow's), so
+boundaries (14% more with release 1.0's mapping, 3% with ``area_ks_sized``), so
 the flat figures follow the tables.
 
 Release 1.0 mapped with the platform's ABC script: ``map -B 0.9`` with no
@@ -848,12 +848,14 @@ within 3 ps of release 1.0. A second trial at a 5,900 ps target gave the
 same netlist byte for byte. With the setup repair aimed at a 0.05 ns margin
 the same placement reaches +0.002 ns, and on the 78-step core of the new
 outline a second repair after legalization recovers what legalization
-costs (-0.302 ns to -0.015 ns). ``area_ks_sized`` is the flow's mapping.
+costs (-0.302 ns to -0.015 ns). ``area_ks_sized`` is the area recovery's
+mapping. The flow keeps ``release10``, with which the layout closes, until
+a smaller outline closes with the recovery (section Floorplan).
 
 Units above their estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The counts below are those of ``area_ks_sized``, the flow's mapping, on
+The counts below are those of ``area_ks_sized``, the area recovery's mapping, on
 release 1.0's RTL unless another is named. ``win_stats``, the SRAM collars, ``mbist_ctrl`` and
 ``jtag_tap`` stay within a quarter of their estimates. No unit holds a
 register that serves only debug or test.

@@ -101,9 +101,9 @@ The flop at the ``scan_out`` end of a chain drives its pin through an AND
 gate, whose other input is ``test_mode``, and the output pad, so its bit is
 on the pin before the first shift edge. Each rising edge moves every bit one flop towards
 ``scan_out``. Lockup latches add no bit. No cell on any chain inverts its
-bit (run b22), so ``scan_out`` returns the bits exactly as ``scan_in``
+bit (run b25), so ``scan_out`` returns the bits exactly as ``scan_in``
 loaded them. A load or unload of the longest chain takes 1,327 shift
-cycles, 66.35 us at 20 MHz (run b22).
+cycles, 66.35 us at 20 MHz (run b25).
 
 Capture
 ~~~~~~~
@@ -139,7 +139,7 @@ flop on a chain takes the rising edge of its clock. A chain that holds
 flops of both clocks has its ``clk`` flops first, then one lockup latch
 (``sg13g2_dllrq_1``) on ``clk``, which is transparent while ``clk`` is
 low, then its ``pix_clk`` flops. Bit n is the n-th flop counted from
-``scan_in``, as in the chain files. Run b22:
+``scan_in``, as in the chain files. Run b25:
 
 .. list-table::
    :header-rows: 1
@@ -200,10 +200,10 @@ low, then its ``pix_clk`` flops. Bit n is the n-th flop counted from
      - clk, pix_clk
      - ``scan_lockup_7``, between bits 1,212 and 1,213
 
-The chains hold 10,609 flops in run b22, and the final-netlist simulation
+The chains hold 10,609 flops in run b25, and the final-netlist simulation
 of that run shifted a different sequence through each chain and got every
-bit back after exactly its length. The 199 scan flops off the chains keep
-their value while the chains shift: 136 flops on ``jtag_tck`` (one of them
+bit back after exactly its length. The 198 scan flops off the chains keep
+their value while the chains shift: 135 flops on ``jtag_tck`` (one of them
 on the falling edge) and the 63 spare flops.
 
 Chain files
@@ -427,7 +427,7 @@ takes 10 TCK cycles and a data scan of n bits takes n + 5.
    * - ``MBIST_START`` instruction scan
      - 10 TCK
      - 1.0 us
-   * - Self-test, Update-IR to ``st_busy`` low (run b22)
+   * - Self-test, Update-IR to ``st_busy`` low (run b25)
      - 5,132 clk
      - 42.77 us
    * - ``MBIST_STATUS`` instruction scan
@@ -444,7 +444,7 @@ takes 10 TCK cycles and a data scan of n bits takes n + 5.
      - 96.7 us
 
 The self-test cycles were counted in the final-netlist simulation of run
-b22 and include the request's synchronizer and up to eight cycles of
+b25 and include the request's synchronizer and up to eight cycles of
 status hold.
 
 Final-netlist simulation
@@ -452,7 +452,7 @@ Final-netlist simulation
 
 The sign-off runs the self-test on the final netlist with the TAP sequence
 above, once on good SRAMs and once with bit 7 of word 123 of ``u_tmpl3``
-stuck at 1. Run b22:
+stuck at 1. Run b25:
 
 .. list-table::
    :header-rows: 1

@@ -1,12 +1,13 @@
 Rebuild after the self-test and frame accounting mends (run b25)
 ================================================================
 
-Run b25 is ``make gds`` on commit fdcbca7 from an empty build folder, 12
-threads, then ``make signoff`` on commit 32ddba6, whose stage inputs from
-synthesis to the GDS are those of fdcbca7 (the later commits change only
-the bench, documents, the chain files, the pin list and
-``signoff/pending``), so make rebuilt no stage and went straight to the
-sign-off. No stage was restarted or copied.
+Run b25 is ``make gds`` from an empty build folder, 12 threads, on commit
+fdcbca7 up to the second ECO round and on commit 2ca2bce from the SRAM
+output stage on, then ``make signoff`` on commit 2ca2bce, whose
+stage inputs are those of 2ca2bce. The commits between change only the
+bench, documents, generated hand-off files, ``signoff/pending``, the
+crossing entry of the sign-off configuration and the stages after the
+second ECO round, so make rebuilt only those.
 
 What changed since run b22
 --------------------------
@@ -32,11 +33,13 @@ What changed since run b22
 Stage minutes
 -------------
 
-From the start of ``make gds`` (01:40:37) to the end of the stream-out
-(03:59:37): 2 hours 19 minutes, of which the stages' own seconds sum to
-130 minutes; the rest is the kit copies and the stamps. This machine ran
-every stage faster than b22's (3 hours 54 minutes on the same stages),
-most of all the clock tree, the clock trim and the second ECO round.
+From the start of ``make gds`` on fdcbca7 (01:40:37) to the end of its
+stream-out (03:59:37): 2 hours 19 minutes, of which the stages' own
+seconds sum to 130 minutes; the rest is the kit copies and the stamps.
+This machine ran every stage faster than b22's session did (3 hours 54
+minutes on the same stages), most of all the clock tree, the clock trim
+and the second ECO round. That pass's finishing and stream-out were
+replaced by those after the SRAM output stage (below).
 
 .. list-table::
    :header-rows: 1
@@ -151,9 +154,123 @@ output pad into 5 pF take 4.76 ns of the 4.75 ns that the 45 ns output
 delay and the 0.25 ns uncertainty leave, so no placement or tree can meet
 the budget with these pads. The flow's multi-corner sessions read the
 same path at -0.211 ns; the cause of that difference was not looked into.
-@SIGNOFF_TDO@
+The sign-off reads the same path at -1.2603 ns (items
+``output_setup/MODE/slow_1p08V_125C``, every mode) and at +1.080 ns typical
+and +2.231 ns fast.
+
+A first sign-off and the SRAM output stage
+-------------------------------------------
+
+A first ``make signoff`` on commit 32ddba6, on the database of the two ECO
+rounds, was stopped after 13 minutes, once three checks had failed:
+
+.. code-block:: text
+
+   FAIL  crossings    15 of 20 items passed
+     unlisted/func: u_core.u_tap.results_stale (jtag_tck) to
+       u_core.u_mbist.u_request_sync.stage1_q (clk)
+   FAIL  electrical   33 of 37 items passed
+     capacitance/func/slow_1p08V_125C: 1 pins over; worst
+       u_core.u_tmpl4.u_sram.u_macro/A_DOUT[15] 70.59 fF (at most 64)
+   FAIL  slack        74 of 82 items passed
+     output_setup/func/slow_1p08V_125C: -1.2603 ns,
+       u_core.u_tap.jtag_tdo$_DFF_NN0_/Q to jtag_tdo
+
+- Crossings. The TAP's ``bist_request`` and ``results_stale`` are now set
+  by the request and cleared by its acknowledge alike, so synthesis merges
+  the two registers and keeps the name ``results_stale``. The crossing
+  entry names that register (commit 9f586b1); ``signoff run --only
+  crossings`` on the same netlist then passed.
+- Slack. The ``jtag_tdo`` miss appears under the items
+  ``output_setup/MODE/CORNER``, not ``setup``; the pending rows were
+  renamed.
+- Electrical. ``u_tmpl4``'s ``dout_q[15]`` register was placed 200 um
+  from its SRAM pin, and the second ECO round rerouted the net to 66 fF
+  of wire. A third ECO round (commit 9f586b1, 15 minutes) changed 29
+  cells and left the net at 70.0 fF: ``repair_design`` does not buffer a
+  net that a macro drives. Commit 2ca2bce replaces that round with a stage
+  (``flow/sram_outputs.tcl``) that buffers, at the pin, each SRAM output
+  over its 64 fF limit less 10% on the second round's extracted wires. It
+  buffered two: ``u_tmpl4`` ``A_DOUT[15]`` (70.0 fF) and ``u_tmpl6``
+  ``A_DOUT[4]`` (62.8 fF).
+
+From the SRAM output stage on, the run took 20 minutes (stage 4.7,
+finishing 4.4, final report 1.9, stream-out 8.8). The final report equals
+the second round's but for the two buffers: setup -0.211 ns on ``jtag_tdo``
+alone, register paths +0.336 ns, hold +0.051 ns, clk insertion 2.855 ns and
+skew 0.446 ns, 96,447 cells and 1,566,230 um2 without decap and filler.
+The stages that built the final database sum to 2 hours 13 minutes.
 
 Sign-off
 --------
 
-@SIGNOFF@
+``make signoff`` on 2ca2bce, 05:06:02 to 05:57:51 (52 minutes, the views
+and the project's checks beside the sign-off command):
+
+.. code-block:: text
+
+   OPEN  slack        74 of 78 items passed
+   OPEN  routing      4 of 5 items passed
+   SIGNOFF OPEN fieldfare (not signed off): 27 passed; open: routing, slack;
+     not applicable: frozen, rebuilt, levels, faults, record
+   signoff: 19 passed, 1 failed    (the failure is the verdict's not being PASS)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b25
+     - b22
+   * - Register setup, slow (func, capture, bist)
+     - +0.318 ns
+     - +0.173 ns
+   * - Register setup, typical / fast
+     - +3.359 / +3.828 ns
+     - +3.120 / +3.882 ns
+   * - Shift setup, slow
+     - +19.380 ns
+     - +20.657 ns
+   * - ``jtag_tdo``, slow / typical / fast
+     - -1.260 / +1.080 / +2.231 ns (against the rising edge)
+     - met (against the falling edge)
+   * - Hold, slow / typical / fast
+     - +0.128 / +0.107 / +0.050 ns
+     - +0.099 / +0.070 / +0.047 ns
+   * - clk insertion and skew (project check)
+     - 2.856 and 0.446 ns
+     - 2.919 and 0.514 ns
+   * - Hold cells
+     - 1.94% (1,842)
+     - 1.04% (983)
+   * - Utilization
+     - 53.74%
+     - 53.67%
+   * - Cells, sign-off size / routed without decap and filler
+     - 72,065 / 96,447
+     - 72,044 / 95,699
+   * - Wire length
+     - 6,398,446 um
+     - 6,429,890 um
+   * - Power, and static drop VDD / VSS at it
+     - 84.7 mW over the search: 0.45% / 0.32%
+     - 64.4 mW over the whole run: 0.37% / 0.26%
+   * - Self-test activity (project check)
+     - 163 mW: 0.814% / 0.503%
+     - 162 mW: 0.796% / 0.509%
+   * - Self-test on the final netlist
+     - 5,132 cycles, all pass; stuck bit: SRAM 5 at 123
+     - the same
+
+Coverage 99.66% of lines and 99.05% of branches, mutants 26 of 30 and 20
+of 20 (survivors 11, 14, 16 and 29, as before). DRC 0 markers, LVS 21 of
+21. The power now counts only the search of the workload run (718,292 to
+937,037 ns of 955,656 ns), as the requirements' sustained correlation
+workload asks; 1.25 times it would drop 0.56% and 0.40%. The hold-cell
+share nearly doubled against b22, with the same flow; the cause was not
+looked into.
+
+Not done in this run: ``signoff run --release`` (release 1.0 stays the
+release), ``make signoff`` from an empty build folder on a single commit
+(the stages ran on fdcbca7 and, from the SRAM output stage, on 2ca2bce),
+and the retrial of the routing tool row beyond this whole run, which
+gave the same top-layer result as every run since b09.

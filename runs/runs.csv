@@ -91,4 +91,6 @@ b25_rebuild,fdcbca7,detailed route (extracted; read by the trim; no antenna repa
 b25_rebuild,fdcbca7,clock trim (extracted; read by ECO round 1),-0.211,-0.320,0.016,,0,1565150,96327
 b25_rebuild,fdcbca7,ECO round 1 (extracted; read by round 2),-0.211,-0.211,0.051,,0,1565793,96380
 b25_rebuild,fdcbca7,ECO round 2 with antenna repair,,,,,0,1566201,96445
-b25_rebuild,fdcbca7,final report (extracted; clk skew 0.446 ns; core paths +0.336),-0.211,-0.211,0.051,,0,1769087,120239
+b25_rebuild,2ca2bce,SRAM output stage (two SRAM outputs buffered),,,,,0,1566230,96447
+b25_rebuild,2ca2bce,final report (extracted; clk skew 0.446 ns; register paths +0.336),-0.211,-0.211,0.051,,0,1769109,120240
+b25_rebuild,2ca2bce,sign-off (SIGNOFF OPEN: routing top layer and jtag_tdo output_setup; register paths +0.318),-1.260,-1.260,0.050,,0,1566230,96447
