@@ -76,7 +76,7 @@ Closed:
   review's case L1 (the ROI origin), and commit fdcbca7 for two faults:
   `MBIST_STATUS` read all zeros after a self-test run during which
   `jtag_tck` was stopped, and a frame that completed as a self-test
-  started was counted nowhere. The TAP now clears its stale mark on the
+  started was counted nowhere. The TAP clears its stale mark on the
   acknowledge of its own request, the self-test controller acknowledges
   a request that starts a run one cycle after `done` falls, and the
   capture path decides a completing frame on the same cycle's view of the
