@@ -1065,8 +1065,11 @@ module fieldfare_tb;
     commit_range(want.x - 8, want.x, want.y, want.y, case_config[4], case_config[5]);
     set_range(5, 3, 0, 31, 0, 31);
     command(COMMAND_RANGE_COMMIT);
+    // A statistics store for the best template while the search runs: every staged byte zero, then 0x1E.
+    // It must be refused, so searches 1 and 2 still score that template with its own statistics.
+    spi.write_bytes(REG_STAT_INDEX, '{8'(want.tmpl), 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
     if (st_busy !== 1'b1) begin
-      abort("search 1 ended before the range commits, so the case is too short for this run");
+      abort("search 1 ended before the range commits and the statistics store, so the case is too short for this run");
     end
     wait_ready(rises, search_timeout(want.passes), "search 1");
     rises = monitor.ready_rises;
@@ -1075,10 +1078,15 @@ module fieldfare_tb;
     compare_result("search 1", result, want);
     errors += differs("search 1 RES_FRAME", result.frame, 1);
     errors += differs("search 1 RES_COUNT", result.count, 1);
-    expect_error(ERROR_BAD_RANGE, "a commit with X_FIRST above X_LAST");
+    expect_error(ERROR_BAD_RANGE | ERROR_WRITE_BUSY,
+                 "a commit with X_FIRST above X_LAST and a statistics store during the search");
     clear_errors();
 
-    note("search 2 uses the single row committed before the refused commit");
+    // STAT_INDEX and the staging bytes 0x18 to 0x1D written with no store, between searches: nothing is stored
+    spi.write_bytes(REG_STAT_INDEX, '{8'(want.tmpl), 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF});
+    expect_error(8'h00, "staging writes with no store");
+
+    note("search 2 uses the single row committed before the refused commit, and the best template's statistics");
     cam.send_frame();
     wait_ready(rises, search_timeout(point.passes), "search 2");
     read_result(second);
