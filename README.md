@@ -27,17 +27,19 @@ Every figure below is run b25's unless a row says otherwise: `make gds`
 from an empty build folder, 12 threads, on commit fdcbca7 to the second
 ECO round and on commit 2ca2bce from the SRAM output stage on, then
 `make signoff` on commit 2ca2bce (`runs/b25_rebuild.rst`,
-`runs/signoff.csv`). Later commits change only documents and records. The bench, coverage and
-mutant figures come from the same sign-off run, on the RTL and bench of
-that commit. Release 1.0 (commit 5e5e53f, run b22) is the released
+`runs/signoff.csv`). Later commits change only documents, records and,
+in commit 36f3f96, the bench's `results` run; the RTL is that of
+fdcbca7. The bench, coverage and mutant figures come from run v01, the
+sign-off's function checks (`--only lock,design,bench,coverage,mutants`)
+on commit 36f3f96 (`runs/v01_statistics_store.rst`). Release 1.0 (commit 5e5e53f, run b22) is the released
 design; see Release.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Mean cycles per unpruned pass | at most 1,056 | 1,030 | sign-off bench, `+test=workload` |
-| Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass, 26.8 s of simulation in all | sign-off bench |
-| Line and branch coverage | 90% | 99.66% and 99.05% | sign-off coverage |
-| Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | sign-off mutants |
+| Mean cycles per unpruned pass | at most 1,056 | 1,030 | sign-off bench, `+test=workload`, run v01 |
+| Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass, 22.2 s of simulation in all | sign-off bench, run v01 |
+| Line and branch coverage | 90% | 99.66% and 99.05% | sign-off coverage, run v01 |
+| Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | sign-off mutants, run v01 |
 | Instances after scan insertion | about 32,000 | 72,067 standard cells after scan replacement, to which chain stitching adds 5 lockup latches and 8 scan-out gates; 84,066 placed; 96,447 routed without decap and filler. The sign-off's size check counts 72,065 cells, buffers and ties aside | flow reports, sign-off size |
 | Lane count | 12 to 20 | 16 | specification, section Floorplan |
 | Setup, every mode, slow corner, extracted | no negative slack | Every register path meets: +0.318 ns in the sign-off at the slow corner (func, capture, bist), +3.359 ns typical, +3.828 ns fast; shift +19.380 ns. The only miss is `jtag_tdo`, in the next row, which the sign-off counts as an output budget | sign-off slack and corners; flow's final report |
@@ -85,7 +87,9 @@ Closed:
   over 99%, and 26 of 30 mutants caught. The `bist` run checks both
   faults above and fails on the RTL before fdcbca7 (six errors). The four
   surviving mutants change nothing that the pins can show, as
-  `tb/README.rst` explains.
+  `tb/README.rst` explains. The `results` run fails on a register file
+  that stores template statistics on a cycle without a write of 0x1E or
+  during a search (`runs/v01_statistics_store.rst`).
 - CI runs the bench, coverage and mutants, the flow through placement and
   the early sign-off.
 - The flow from synthesis to a routed, filled and sealed GDS, and
@@ -222,7 +226,7 @@ the IHP SG13G2 kit at `$PDK_ROOT` with the OpenROAD platform files at
 
 `make ci` gave '7 passed, 0 failed' from a clean clone with an empty
 `HOME` on 15 cores in 12 minutes 58 seconds on commit 4986271, beside run
-b25's clock tree and hold stages (and 17 minutes 45 seconds on commit 2ca2bce beside b25's sign-off, at low priority; later commits change only documents and records).
+b25's clock tree and hold stages, in 17 minutes 45 seconds on commit 2ca2bce beside b25's sign-off, at low priority, and in 12 minutes 17 seconds on commit 36f3f96 with nothing beside it (later commits change only documents and records).
 
 Run b25 (12 threads) took 2 hours 19 minutes of stages from an empty build folder to the GDS on fdcbca7, of which the clock tree took 16 minutes, detailed routing 15, the clock trim 13 and the two ECO rounds 11 and 16; the SRAM output stage, finishing, the final report and the stream-out on 2ca2bce took 20 more, and the sign-off with the views and the project's checks beside it 52 (`runs/b25_rebuild.rst`). The sign-off holds about 13 GB, so two at once beside a
 back-end run exhausted the machine's 47 GB. `build/` holds every result
