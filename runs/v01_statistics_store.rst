@@ -43,18 +43,16 @@ outside the repository) and run with the ``results`` run's plusargs:
    :header-rows: 1
 
    * - Change
-     - Bench before commit 36f3f96
      - ``results`` run at 36f3f96
    * - ``stat_wr <= write_stat_store || !write_blocked;``
-     - every run passed
      - BENCH FAIL: search 1 gives (17, 3) with score 65535 against the
        model's (20, 3) with 34713, search 2 template 22 against 21
    * - ``stat_wr <= write_stat_store;``
-     - not run
      - BENCH FAIL: search 1 as above
 
 The first change stores the staged statistics on every cycle without a
 search or self-test, so that a host's staging writes without a store, or
 a refused store's staged bytes, overwrite template ``STAT_INDEX``; the
 second stores during a search. The unchanged RTL passes the same run.
-These hand runs are not part of the sign-off's mutant draw.
+These hand runs are not part of the sign-off's mutant draw, and the
+other eleven bench runs were not run on either change.
