@@ -119,9 +119,12 @@ set pads_east {jtag_trst_n jtag_tck jtag_tdo VSS jtag_tms jtag_tdi IOVDD IOVSS s
 set pads_north {st_ready st_busy VDD scan_en scan_out[7] IOVDD IOVSS scan_out[6] scan_out[5] VDD scan_out[4] scan_in[7] VSS scan_in[6] scan_in[5] scan_in[4]}
 set pads_west {pix_data[7] pix_data[6] VSS pix_data[5] pix_data[4] IOVDD IOVSS pix_data[3] pix_data[2] VDD pix_data[1] pix_data[0] pix_fval pix_lval VSS pix_clk}
 
-# Power grid
+# Power grid. The core ring's VDD and VSS lines are 10 um wide and run
+# side by side along the whole core, and its top and bottom sides are on
+# TopMetal2, so they stand 5 um apart: the kit's recommended TopMetal2 space
+# beside a line wider than 5 um over a run of more than 50 um (TM2.bR).
 set ring_width 10.0
-set ring_spacing 4.0
+set ring_spacing 5.0
 set ring_offset 6.0
 set top1_strap {width 6.0 pitch 75.6 offset 37.8}
 set top2_strap {width 6.0 pitch 75.6 offset 37.8}

@@ -35,6 +35,7 @@ function_pid=$!
 
 step model python3 model/test_ncc_model.py
 step fill-selftest python3 flow/gds.py --selftest-dummy
+step topmetal2-selftest python3 scripts/check_topmetal2_deck.py
 step cases make cases-check
 step flow make -j 1 dplace
 

@@ -60,6 +60,7 @@ for script in check_utilization check_clock check_hold_cells check_chains check_
   check "${script#check_}-selftest" python3 scripts/$script.py --db $build/6_final.odb --selftest
 done
 check ir-selftest python3 scripts/check_ir.py --db $build/6_final.odb --vcd $log_dir/bist.vcd --selftest
+check topmetal2-selftest python3 scripts/check_topmetal2_deck.py
 
 # Collect the sign-off command, whose open items stand in signoff/pending
 wait "$signoff_pid"

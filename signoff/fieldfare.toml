@@ -50,8 +50,20 @@ sdc = ["constraints/bist.sdc"]
 # The kit's extra rules (its maximal deck) are left out, as a release of
 # over 10,000 cells leaves them out: one of its parts ran for over two hours
 # on this die, flat and on one thread. The sign-off prints this on every run.
+#
+# The kit's rule TM2.bR asks for 5 um of TopMetal2 space beside a line wider
+# than 5 um over a parallel run of more than 50 um. The kit's deck draws it
+# as the separation of TopMetal2 from its own wide part, and KLayout's
+# shielding then hides two wide lines side by side, such as the core ring's
+# VDD and VSS lines on TopMetal2: run on scripts/check_topmetal2_deck.py's
+# layout (its --table=topmetal2, flat), the kit's deck marks a wide line
+# beside a narrow one and not two wide lines 4 um apart. signoff/topmetal2.drc
+# checks the rule without shielding as the design's own deck (item
+# own/topmetal2/TM2.bR), and the self-test runs it on lines that break the
+# rule and lines that keep it.
 [decks]
 extra_rules = false
+own = ["signoff/topmetal2.drc"]
 
 # Power and static drop over the search of the workload run, the sustained correlation workload of
 # the requirements' Power section, between the search start and end that the run prints
