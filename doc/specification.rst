@@ -1069,7 +1069,11 @@ SRAM input hold of up to 1.05 ns at the slow corner and widens the DOUT
 path.
 
 The core ring is on TopMetal1 and TopMetal2, fed by the six VDD and six VSS
-pads. TopMetal1 straps run vertically and TopMetal2 straps horizontally over
+pads: a VDD and a VSS line, each 10 um wide, the inner one 6 um outside the
+core. Its top and bottom sides are on TopMetal2 and run side by side along
+the whole core, so the two lines stand 5 um apart, the kit's recommended
+TopMetal2 space beside a line wider than 5 um over a run of more than 50 um
+(TM2.bR). TopMetal1 straps run vertically and TopMetal2 straps horizontally over
 the core, Metal5 straps cross the SRAMs' Metal4 supply pins, and Metal1
 follow-pins feed the rows. Signals use Metal1 to Metal5.
 
