@@ -94,3 +94,5 @@ b25_rebuild,fdcbca7,ECO round 2 with antenna repair,,,,,0,1566201,96445
 b25_rebuild,2ca2bce,SRAM output stage (two SRAM outputs buffered),,,,,0,1566230,96447
 b25_rebuild,2ca2bce,final report (extracted; clk skew 0.446 ns; register paths +0.336),-0.211,-0.211,0.051,,0,1769109,120240
 b25_rebuild,2ca2bce,sign-off (SIGNOFF OPEN: routing top layer and jtag_tdo output_setup; register paths +0.318),-1.260,-1.260,0.050,,0,1566230,96447
+b26_ring_spacing,e271d68,final report (extracted; clk skew 0.450 ns),-0.211,-0.211,0.050,,0,1768888,120220
+b26_ring_spacing,e271d68,sign-off (SIGNOFF OPEN: routing top layer and jtag_tdo output_setup; register paths +0.305),-1.260,-1.260,0.044,,0,1565987,96424

@@ -12,9 +12,9 @@ A host loads templates and reads results over SPI. The core runs at 120 MHz
 with ten 512 x 64 SRAMs inside a 64-pad ring, with eight scan chains, a
 JTAG TAP and a March C- memory self-test.
 
-<img src="runs/floorplan.png" alt="Floorplan of run b25" width="480">
+<img src="runs/floorplan.png" alt="Floorplan of run b26" width="480">
 
-Run b25's final database (`make floorplan-image`,
+Run b26's final database (`make floorplan-image`,
 `flow/floorplan_image.tcl`), every net hidden: the template SRAM strips
 `u_tmpl0` to `u_tmpl3` at the top and `u_tmpl4` to `u_tmpl7` at the
 bottom, the ROI strip `u_roi0`/`u_roi1` above the centre band of logic
@@ -23,13 +23,10 @@ bottom, the ROI strip `u_roi0`/`u_roi1` above the centre band of logic
 
 ## Results
 
-Every figure below is run b25's unless a row says otherwise: `make gds`
-from an empty build folder, 12 threads, on commit fdcbca7 to the second
-ECO round and on commit 2ca2bce from the SRAM output stage on, then
-`make signoff` on commit 2ca2bce (`runs/b25_rebuild.rst`,
-`runs/signoff.csv`). Later commits change only documents, records and,
-in commit 36f3f96, the bench's `results` run; the RTL is that of
-fdcbca7. The bench, coverage and mutant figures come from run v01, the
+Every figure below is run b26's unless a row says otherwise: `make dplace`
+and then `make signoff` from an empty build folder, 12 threads, on commit
+e271d68 (`runs/b26_ring_spacing.rst`, `runs/signoff.csv`). Later commits
+change only documents and records; the RTL is that of fdcbca7. The bench, coverage and mutant figures come from run v01, the
 sign-off's function checks (`--only lock,design,bench,coverage,mutants`)
 on commit 36f3f96 (`runs/v01_statistics_store.rst`). Release 1.0 (commit 5e5e53f, run b22) is the released
 design; see Release.
@@ -40,35 +37,35 @@ design; see Release.
 | Bench runs on the RTL | all pass, under 40 s | 12 of 12 pass, 22.2 s of simulation in all | sign-off bench, run v01 |
 | Line and branch coverage | 90% | 99.66% and 99.05% | sign-off coverage, run v01 |
 | Mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 20 of 20 | sign-off mutants, run v01 |
-| Instances after scan insertion | about 32,000 | 72,067 standard cells after scan replacement, to which chain stitching adds 5 lockup latches and 8 scan-out gates; 84,066 placed; 96,447 routed without decap and filler. The sign-off's size check counts 72,065 cells, buffers and ties aside | flow reports, sign-off size |
+| Instances after scan insertion | about 32,000 | 72,067 standard cells after scan replacement, to which chain stitching adds 5 lockup latches and 8 scan-out gates; 84,066 placed; 96,424 routed without decap and filler. The sign-off's size check counts 72,065 cells, buffers and ties aside | flow reports, sign-off size |
 | Lane count | 12 to 20 | 16 | specification, section Floorplan |
-| Setup, every mode, slow corner, extracted | no negative slack | Every register path meets: +0.318 ns in the sign-off at the slow corner (func, capture, bist), +3.359 ns typical, +3.828 ns fast; shift +19.380 ns. The only miss is `jtag_tdo`, in the next row, which the sign-off counts as an output budget | sign-off slack and corners; flow's final report |
+| Setup, every mode, slow corner, extracted | no negative slack | Every register path meets: +0.305 ns in the sign-off at the slow corner (func, capture, bist), +3.342 ns typical, +3.828 ns fast; shift +19.179 ns. The only miss is `jtag_tdo`, in the next row, which the sign-off counts as an output budget | sign-off slack and corners; flow's final report |
 | I/O budgets | pixel inputs 9 ns and 2 ns, JTAG inputs 40 ns, TDO output 45 ns, scan 20 ns and 22 ns | Missed: `jtag_tdo` by 1.26 ns at the slow corner in every mode. Its 45 ns count back from the rising `jtag_tck` edge that captures it, which leaves 5 ns from the falling edge; the path takes 6.02 ns, of which the board's driver, the input pad and the output pad into 5 pF take 4.76 ns. Every other port budget is met | sign-off slack (`output_setup` items), `signoff/pending` |
-| Hold, every mode and corner | no negative slack | +0.050 ns at worst in the sign-off (fast corner); +0.128 ns slow, +0.107 ns typical | sign-off; flow's final report |
+| Hold, every mode and corner | no negative slack | +0.044 ns at worst in the sign-off (fast corner); +0.141 ns slow, +0.103 ns typical | sign-off; flow's final report |
 | Slew and load limits | none over | none over at any corner (37 of 37 items), after the SRAM output stage buffered two SRAM outputs (see Status) | sign-off electrical |
-| clk insertion and skew | at most 3.5 ns and 0.6 ns | 2.856 ns and 0.446 ns over every sink (registers 2.410 to 2.856 ns, SRAM clock pins 2.429 to 2.604 ns, slow corner, final SPEF) | `scripts/check_clock.py` |
-| Clock-pin slew | at most 150 ps, typical corner | none over (the sign-off's clocks check, 38 of 38 items; worst 103.8 ps) | sign-off clocks |
-| Hold cells | under 8% of cell area | 1.94% (1,842 cells) | `scripts/check_hold_cells.py` |
+| clk insertion and skew | at most 3.5 ns and 0.6 ns | 2.858 ns and 0.450 ns over every sink (SRAM clock pins 2.432 to 2.599 ns, slow corner, final SPEF) | `scripts/check_clock.py` |
+| Clock-pin slew | at most 150 ps, typical corner | none over (the sign-off's clocks check, 38 of 38 items; worst 106.0 ps) | sign-off clocks |
+| Hold cells | under 8% of cell area | 1.93% (1,832 cells) | `scripts/check_hold_cells.py` |
 | Core utilization | 53% | 53.74% (cells and SRAMs over the core) | `scripts/check_utilization.py` |
 | Core and die | frozen outline, die area at most 9,701,500 um2 | 2,388.96 um and 3,114.72 um square, 9,701,480 um2 (specification, section Floorplan) | sign-off goals |
 | Scan chains | 8, within 2% | 1,326 to 1,327 flops (0.08%), 5 lockup latches; every chain shifted through on the final netlist, none inverted | `scripts/check_chains.py`, final-netlist shift |
 | Global-route overflow, router markers | none | 0 and 0 in every routing stage | flow reports |
-| DRC | no marker | none (3 of 3 items, with density and dummy metal; the kit's extra rules not run, as the sign-off prints for a design of over 10,000 cells) | sign-off drc |
+| DRC | no marker | none (4 of 4 items, with density and dummy metal, and the design's own deck for the kit's TM2.bR, `signoff/topmetal2.drc`; the kit's extra rules not run, as the sign-off prints for a design of over 10,000 cells) | sign-off drc |
 | LVS | clean | 21 of 21 items | sign-off lvs |
 | Memory self-test on the final netlist | within 10,000 cycles | 5,132 cycles, all ten SRAMs pass; with a stuck bit, SRAM 5 fails first at address 123; IDCODE 0x1F1E0001 | final-netlist simulation |
 | No unknown output after reset, final netlist | none | none in 2,804 samples of the 14 outputs | final-netlist simulation |
-| Power and static drop | at most 2% at 1.25 times the sustained correlation workload's power | 84.7 mW over the workload run's search (718,292 to 937,037 ns), with 0.45% VDD and 0.32% VSS of static drop at that power, so 0.56% and 0.40% at 1.25 times it (sign-off, limit 1.6% at the search's own power); 0.814% VDD, 0.503% VSS at 163 mW with the self-test's activity (project check) | sign-off power and ir; `scripts/check_ir.py` |
+| Power and static drop | at most 2% at 1.25 times the sustained correlation workload's power | 84.6 mW over the workload run's search (718,292 to 937,037 ns), with 0.45% VDD and 0.32% VSS of static drop at that power, so 0.56% and 0.40% at 1.25 times it (sign-off, limit 1.6% at the search's own power); 0.816% VDD, 0.503% VSS at 163 mW with the self-test's activity (project check) | sign-off power and ir; `scripts/check_ir.py` |
 | Signal routing layers | Metal1 to Metal5 | Metal2 to Metal5 in the core; 44 signal nets reach TopMetal2 at their bond pads (88 bridge shapes, each inside its bond pad and I/O cell) | `scripts/check_layers.py` |
-| Rebuild with sign-off | one working session | Not measured as one run. The stages that built b25's final database sum to 2 hours 13 minutes to the GDS, and the sign-off with the views and the project's checks took 52 minutes (`runs/b25_rebuild.rst`); b22 took 5 hours 1 minute from an empty build folder in an earlier session | make log |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; open: routing (its top-layer item, a tool row) and slack (the four `output_setup` items of `jtag_tdo` at the slow corner); not applicable: frozen, rebuilt, levels, faults, record (written by the run). Project checks: 19 of 19 passed, views check included | `signoff run` |
-| Release bars | SIGNOFF PASS with `--release` | Not run on b25. Release 1.0 gave SIGNOFF FAIL on the routing tool row alone (`runs/release_1.0.rst`) | `signoff run --release` |
+| Rebuild with sign-off | one working session | 5 hours 4 minutes from an empty build folder, 09:30 to 14:34, of which 3 minutes lay idle between `make dplace` and `make signoff`: 3 hours 43 minutes of stages to the GDS, with a CI run beside them for 21 minutes, and 78 minutes of sign-off with the views and the project's checks (`runs/b26_ring_spacing.rst`) | make log |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; open: routing (its top-layer item, a tool row) and slack (the four `output_setup` items of `jtag_tdo` at the slow corner); not applicable: frozen, rebuilt, levels, faults, record (written by the run). Project checks: 20 of 20 passed, views check and the TopMetal2 deck's self-test included | `signoff run` |
+| Release bars | SIGNOFF PASS with `--release` | Not run on b26. Release 1.0 gave SIGNOFF FAIL on the routing tool row alone (`runs/release_1.0.rst`) | `signoff run --release` |
 
 ## Status
 
-The chip is not signed off: only SIGNOFF PASS is, and run b25's sign-off
+The chip is not signed off: only SIGNOFF PASS is, and run b26's sign-off
 gave SIGNOFF OPEN. Two items stand in `signoff/pending`: the routing
 check's top layer, a fault of the sign-off tool (below), and `jtag_tdo`'s
-output budget, which the pads cannot meet. Every other check of the sign-off and every project check passed, each project check with its run on a bad input (`runs/b25_rebuild.rst`).
+output budget, which the pads cannot meet. Every other check of the sign-off and every project check passed, each project check with its run on a bad input (`runs/b26_ring_spacing.rst`).
 
 Closed:
 
@@ -90,8 +87,17 @@ Closed:
   `tb/README.rst` explains. The `results` run fails on a register file
   that stores template statistics on a cycle without a write of 0x1E or
   during a search (`runs/v01_statistics_store.rst`).
-- CI runs the bench, coverage and mutants, the flow through placement and
-  the early sign-off.
+- CI runs the bench, coverage and mutants, the TopMetal2 deck's self-test,
+  the flow through placement and the early sign-off.
+- The core ring's VDD and VSS lines stand 5 um apart, so that its
+  TopMetal2 sides keep the kit's TM2.bR (5 um beside a line wider than
+  5 um over a run of more than 50 um). The kit's deck, which the sign-off
+  runs, draws that rule with KLayout's shielding and does not mark two
+  wide lines side by side, so `signoff/topmetal2.drc` checks it without
+  shielding as the design's own deck in the sign-off's drc check
+  (`own/topmetal2`), and `scripts/check_topmetal2_deck.py` runs it on lines
+  that break the rule and lines that keep it. Run b26's GDS has no marker
+  of it (`runs/b26_ring_spacing.rst`).
 - The flow from synthesis to a routed, filled and sealed GDS, and
   `make signoff`, which rebuilds the chip, runs the sign-off command with
   the project's own checks and builds and checks the hand-off views. The
@@ -123,9 +129,9 @@ Closed:
   core reset's declaration alone, raised for its use in an assertion's
   `disable iff`.
 - The pin list (`doc/pins.rst`) and the chain files (`doc/chains/`)
-  generated from run b25's final database, the production test
+  generated from run b26's final database; the production test
   description (`doc/test.rst`) and the integration notes
-  (`doc/integration.rst`) with run b25's figures.
+  (`doc/integration.rst`) carry run b25's figures.
 
 Open, each with its figure in `signoff/pending` where the sign-off or a
 project check measures it:
@@ -140,13 +146,15 @@ project check measures it:
   `jtag_tck` rate that keeps 45 ns for the board (9.7 MHz).
 - The sign-off's routing check counts the 44 signal nets' shapes at their
   bond pads on TopMetal1 and TopMetal2 as wires above Metal5; signoff
-  1.6d did so again in run b25, as in every whole run since b09. This
+  1.6d did so again in runs b25 and b26, as in every whole run since b09. This
   stands in `signoff/pending` as a tool row, and `scripts/check_layers.py`
   stands in for it.
 - Release 1.0 (commit 5e5e53f) is not signed off: its release run,
   `signoff run --release`, failed on the routing tool row alone, as the
-  release bars fail any open item (`runs/release_1.0.rst`). Run b25 holds
-  the mends above and has had no release run.
+  release bars fail any open item (`runs/release_1.0.rst`). Its core ring
+  has 4 um between the lines, the ring settings of run b25, which broke
+  TM2.bR at the middle of the ring's top and bottom sides. Run b26 holds the mends above
+  and has had no release run.
 - The instance count is more than twice the requirements' estimate of
   32,000. The specification's Area account gives the count of every
   unit, and its Floorplan section explains why LANES stays at 16.
@@ -163,7 +171,9 @@ the next pass changed; `runs/runs.csv` holds their figures.
 
 Release 1.0 is commit 5e5e53f, the design of run b22 with timing models
 written without the board's driving cell. It has the two RTL faults that
-commit fdcbca7 mends (see Status), and its sign-off timed `jtag_tdo`
+commit fdcbca7 mends (see Status), its core ring's lines stand 4 um
+apart, as in run b25, whose ring broke the kit's TM2.bR twice (the own
+deck was not run on release 1.0's GDS), and its sign-off timed `jtag_tdo`
 against the falling edge of `jtag_tck`, 55 ns, where the requirements'
 budget leaves 5 ns. Run b22 built its database from
 an empty build folder on ad83f53, whose stage inputs from synthesis to
@@ -213,7 +223,7 @@ the IHP SG13G2 kit at `$PDK_ROOT` with the OpenROAD platform files at
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, the dummy metal check's selftest, case check, bench, coverage and mutants, the flow through placement, then `signoff run --early` on the placed database beside its timing and checks. Prints `N passed, N failed`. |
+| `make ci` | The test command: model self-test, the dummy metal check's selftest, the TopMetal2 deck's self-test, case check, bench, coverage and mutants, the flow through placement, then `signoff run --early` on the placed database beside its timing and checks. Prints `N passed, N failed`. |
 | `make bench` | The top-level bench through `signoff run --only lock,design,bench`. |
 | `make place` | Synthesis, scan replacement, floorplan, power grid and placement, with timing reports in `build/fieldfare/reports`. |
 | `make route`, `make gds` | The back end: chain stitching, clock trees, hold repair, spare cells, global and detailed routing, the clock trim on the routed design's extracted wires (`make trim`), the timing ECO in two rounds on the extracted wires, the second of which repairs the antennas of every routing stage, buffers at the SRAM outputs over their load limit, decap and fill cells, metal fill with dummy metal, the seal ring and the GDS. `make clock-eco` runs the earlier clock balancing ECO as a trial. |
@@ -224,11 +234,14 @@ the IHP SG13G2 kit at `$PDK_ROOT` with the OpenROAD platform files at
 | `make account` | Synthesizes with each unit of the plan as its own level, once for each mapping in `ACCOUNT_MAPPINGS`, and writes each unit's instances, flops and cell area to `build/account/units.csv` and `units.rst`. |
 | `make cases` | Regenerates `tests/cases` from the reference model. |
 
-`make ci` gave '7 passed, 0 failed' from a clean clone with an empty
-`HOME` on 15 cores in 12 minutes 58 seconds on commit 4986271, beside run
-b25's clock tree and hold stages, in 17 minutes 45 seconds on commit 2ca2bce beside b25's sign-off, at low priority, and in 12 minutes 17 seconds on commit 36f3f96 with nothing beside it (later commits change only documents and records).
+`make ci` gave '8 passed, 0 failed' from a clean clone with an empty
+`HOME` on 15 cores in 20 minutes 42 seconds on commit f160ef5, at low
+priority beside run b26's chain stitching and clock tree stages (later
+commits change only documents and records). Before the TopMetal2 deck's
+self-test joined it, it gave '7 passed, 0 failed' in 12 minutes 17 seconds
+on commit 36f3f96 with nothing beside it.
 
-Run b25 (12 threads) took 2 hours 19 minutes of stages from an empty build folder to the GDS on fdcbca7, of which the clock tree took 16 minutes, detailed routing 15, the clock trim 13 and the two ECO rounds 11 and 16; the SRAM output stage, finishing, the final report and the stream-out on 2ca2bce took 20 more, and the sign-off with the views and the project's checks beside it 52 (`runs/b25_rebuild.rst`). The sign-off holds about 13 GB, so two at once beside a
+Run b26 (12 threads) took 3 hours 43 minutes of stages from an empty build folder to the GDS on e271d68, of which the clock tree took 24 minutes, detailed routing 25, the clock trim 22, the two ECO rounds 16 and 29 and the stream-out 17, and the sign-off with the views and the project's checks beside it 78 (`runs/b26_ring_spacing.rst`); the stages that built run b25's database summed to 2 hours 13 minutes, and its sign-off took 52, on the same flow (`runs/b25_rebuild.rst`). The sign-off holds about 13 GB, so two at once beside a
 back-end run exhausted the machine's 47 GB. `build/` holds every result
 and can be deleted; make rebuilds each stage when the content of its
 inputs changes.
