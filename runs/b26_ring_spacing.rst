@@ -50,7 +50,7 @@ and the own deck was run on each:
      (2770.84,2771.84;343.88,2771.84)/(346.88,2767.84;2767.84,2767.84) and its mirror
    ring_spacing 5.0: none
 
-The edge pairs' centres are the two places of the kit's markers. On this
+The edge pairs' centres are the two places named above. On this
 run's final GDS (``klayout -b -r signoff/topmetal2.drc``, 29 s) the deck
 found no marker.
 
